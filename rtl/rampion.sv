@@ -243,6 +243,7 @@ module rampion (
     .apb_rst_n(apb_rst_n),
     .core_clk(core_clk),
     .core_rst_n(hub_rst_n),
+    .slice_rst_n(slice_rst_n),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

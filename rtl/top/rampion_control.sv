@@ -3,6 +3,7 @@ module rampion_control (
   input  logic apb_rst_n,
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic [7:0] slice_rst_n,
   input  logic apb_psel,
   input  logic apb_penable,
   input  logic apb_pwrite,
@@ -236,10 +237,11 @@ module rampion_control (
   // slice copies
   // each slice reads a copy of its own, loaded with the core copy, so that it can stand next to
   // the slice: one register could not reach both far slices in a cycle. keep stops synthesis from
-  // merging the equal registers again
+  // merging the equal registers again. each copy takes its slice's reset, which releases in the
+  // same cycle as the hub's, so that no reset net runs from the hub to the far slices
   for (genvar i = 0; i < 8; i++) begin : g_slice_config
     (* keep *) always_ff @(posedge core_clk) begin
-      if (!core_rst_n) begin
+      if (!slice_rst_n[i]) begin
         slice_free_min[i] <= 6'd4;
         slice_age_max[i] <= 8'd16;
       end else if (config_load) begin

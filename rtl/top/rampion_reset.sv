@@ -53,9 +53,19 @@ module rampion_reset (
   always_ff @(posedge core_clk) begin
     core_stage_n <= core_sync_n[0] & core_sync_n[1];
     fifo_stage_n <= core_sync_n[1];
-    hub_copy_n <= core_stage_n;
     fifo_copy_n <= fifo_stage_n;
-    slice_copy_n <= {8{core_stage_n}};
+  end
+
+  // the hub's copy and one copy a slice, each placed beside what it resets. keep on a process of
+  // its own stops synthesis from merging the nine equal registers: merged, the hub's copy drove
+  // every slice and every slice's configuration copy from the hub
+  (* keep *) always_ff @(posedge core_clk) begin
+    hub_copy_n <= core_stage_n;
+  end
+  for (genvar i = 0; i < 8; i++) begin : g_slice_copy
+    (* keep *) always_ff @(posedge core_clk) begin
+      slice_copy_n[i] <= core_stage_n;
+    end
   end
 
   // test_mode acts after the pipeline, whose flops are loaded by scan shift
