@@ -43,6 +43,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement, so the RTL ties the top's own scan_out bits low"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+  "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]",
+  "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]",
+  "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"
+]
+reason = "no register is wider than eight bits, so APB write data above bit 7 is ignored (Registers)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "lreq_data[47]", "lreq_data[48]", "lreq_data[49]", "lreq_data[50]", "lreq_data[51]",
+  "lreq_data[52]", "lreq_data[53]", "lreq_data[54]", "lreq_data[55]", "lreq_data[56]",
+  "lreq_data[57]", "lreq_data[58]", "lreq_data[59]", "lreq_data[60]", "lreq_data[61]",
+  "lreq_data[62]", "lreq_data[63]", "lreq_data[64]", "lreq_data[65]", "lreq_data[66]",
+  "lreq_data[67]", "lreq_data[68]", "lreq_data[69]", "lreq_data[70]", "lreq_data[71]",
+  "lreq_data[72]", "lreq_data[73]", "lreq_data[74]", "lreq_data[75]", "lreq_data[76]",
+  "lreq_data[77]", "lreq_data[78]", "lreq_data[79]", "lreq_data[80]", "lreq_data[81]",
+  "lreq_data[82]", "lreq_data[83]", "lreq_data[84]", "lreq_data[85]", "lreq_data[86]",
+  "lreq_data[87]", "lreq_data[88]", "lreq_data[89]", "lreq_data[90]", "lreq_data[91]",
+  "lreq_data[92]", "lreq_data[93]", "lreq_data[94]", "lreq_data[95]"
+]
+reason = "bits 95:47 of a local request are reserved and ignored (Local requests)"
+
 # the outside world's delays are the same in shift mode
 [[timing.port]]
 name = ["hsnp_*", "hrsp_*"]
@@ -116,3 +143,10 @@ reason = "core reset flush request into link_clk, its acknowledgment back, and t
 scheme = "qualified"
 from = ["u_egress.published_write"]
 reason = "the published write pointer is stable while the flush request is up, and the link side loads it only while the synchronized request is high"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in*"]
+to = ["u_slice*.scan_in*"]
+modes = ["func"]
+reason = "scan_en holds every slice's scan muxes on their functional inputs in the functional mode, so the scan_in ports load no register there; the slice's timing view does not show the muxes"
