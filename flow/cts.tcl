@@ -29,11 +29,23 @@ if {$level eq "rampion"} {
   clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -repair_clock_nets
+  # each bank gets a driver of its own beside the nearest leaf's, on that leaf's input net: on the
+  # leaf itself, a bank's 25 fF slowed the first pass's clock edge to 79.7 ps at TT
   source $root/flow/clock_leaves.tcl
+  set bank_index 0
   foreach iterm $bank_clocks {
-    set net [nearest_leaf $iterm]
+    set leaf [nearest_leaf $iterm]
+    set leaf_driver [[$leaf getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_bank_driver] clkbuf_bank_$bank_index]
+    set net [odb::dbNet_create $block clknet_bank_$bank_index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts "[[$iterm getInst] getName]/clk on leaf [$net getName]"
+    $buffer setLocation {*}[$leaf_driver getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName]/clk on [$buffer getName] beside [$leaf_driver getName]"
+    incr bank_index
   }
 }
 global_connect

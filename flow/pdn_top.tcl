@@ -27,10 +27,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $top_cut_pitch M
 define_pdn_grid -name slices -macro -cells rampion_slice -voltage_domains CORE -orient {R0 R180}
 add_pdn_connect -grid slices -layers {M5 M6}
 
-# hub memories: their M4 rails meet the M5 straps that cross them
+# hub memories: M5 straps of their own over their M4 rails, since a register file is narrower than
+# the core's M5 pitch and may stand between two straps
 define_pdn_grid -name memories -macro -cells {fakeram_256x64 fakeregfile_64x64} -voltage_domains CORE \
   -orient {R0 MY}
+add_pdn_stripe -grid memories -layer M5 -width [lindex $top_straps 1] -spacing [dict get $top_strap_spacing M5] \
+  -pitch $memory_strap_pitch -offset $memory_strap_offset
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

@@ -142,6 +142,7 @@ source $root/flow/settings/rc.tcl
 set_dont_use $dont_use
 lassign [dict get $route_layers $level] signal_low signal_high clock_low clock_high
 set_routing_layers -signal $signal_low-$signal_high -clock $clock_low-$clock_high
+apply_route_adjustment $place_route_adjustment $signal_low $signal_high
 
 # global placement, timing driven from the start
 set_placement_padding -global -left $place_padding -right $place_padding
@@ -149,6 +150,9 @@ global_placement -timing_driven -routability_driven -density [dict get $place_de
 
 # chains follow the placed flops
 source $root/flow/scan_stitch.tcl
+
+# a buffer at every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 
 # electrical repair, then setup

@@ -9,15 +9,7 @@ set_dont_use $dont_use
 lassign [dict get $route_layers $level] signal_low signal_high clock_low clock_high
 set_routing_layers -signal $signal_low-$signal_high -clock $clock_low-$clock_high
 set_placement_padding -global -left $place_padding -right $place_padding
-set tech [ord::get_db_tech]
-set low [[$tech findLayer $signal_low] getRoutingLevel]
-set high [[$tech findLayer $signal_high] getRoutingLevel]
-foreach {layer adjustment} $route_adjustment {
-  set number [[$tech findLayer $layer] getRoutingLevel]
-  if {$number >= $low && $number <= $high} {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
+apply_route_adjustment $route_adjustment $signal_low $signal_high
 
 # constraints against the built tree
 estimate_parasitics -placement
@@ -30,7 +22,7 @@ global_route -congestion_report_file $out/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on routed estimates, each round followed by an incremental route
-repair_design -max_utilization $repair_max_utilization
+repair_design -max_utilization $repair_max_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 global_route -start_incremental
 global_connect
 detailed_placement -max_displacement $detail_max_displacement

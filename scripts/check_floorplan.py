@@ -16,8 +16,8 @@ SIZE_TOLERANCE = 0.05
 PLACED_UTILIZATION_GROWTH_PCT = 8.0
 SLICE_HALO_UM = (2.5, 3.5)
 CHANNEL_UM = (9.5, 12.0)
-STRIP_UM = (12.0, 18.0)
-TOP_OUTLINE_UM = (716.7, 535.7)
+STRIP_UM = {"long": (22.0, 28.0), "short": (17.0, 23.0)}
+TOP_OUTLINE_UM = (721.9, 545.4)
 # the plan's slices alone cover about 71% of the L, its hub memories and cells add about 8 points
 TOP_UTILIZATION_MAX_PCT = 85.0
 LINK_PINS_REACH_UM = 60.0
@@ -467,8 +467,9 @@ def check_top(check, root, design, sizes, limits):
                + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, within {CHANNEL_UM}")
     strips = [hub_height - max(boxes[name][3] for name in long_leg),
               hub_width - max(boxes[name][2] for name in short_leg)]
-    check.rule(all(STRIP_UM[0] <= strip <= STRIP_UM[1] for strip in strips),
-               f"trunk strips inside the notch edges {strips[0]:.2f} and {strips[1]:.2f} um, within {STRIP_UM}")
+    check.rule(all(low <= strip <= high for strip, (low, high) in zip(strips, STRIP_UM.values())),
+               f"trunk strips inside the notch edges {strips[0]:.2f} and {strips[1]:.2f} um, within "
+               f"{STRIP_UM['long']} and {STRIP_UM['short']}")
 
     # the gaps between the hub and S0 or S4 belong to the hub, the channels between neighbours do not
     channels = [(boxes[a][2], 0.0, boxes[b][0], boxes[b][3]) for a, b in zip(long_leg, long_leg[1:])]

@@ -3,6 +3,7 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 30
+set cts_bank_driver BUFx8_ASAP7_75t_L
 
 # the top's flat hold reads a block's registers 4 to 6 ps worse than the block alone, so the slice
 # keeps 10 ps of hold in hand; the top repairs to 5 ps

@@ -22,7 +22,10 @@ set slice_pin_start 2.0
 
 # top: the legs are a slice plus the trunk strip, slices stand in channels
 set top_channel 10.0
-set top_strip 15.0
+# the long leg's strip carries the buses of four slices on M2, M4 and M6; at 15 um the first pass
+# filled M4 and M6 there to the raw track count, and most of the top's router violations lay in it
+set top_strip_long 25.0
+set top_strip_short 20.0
 set top_margin 5.0
 set top_hub_halo 2.0
 set top_rams_per_row 4

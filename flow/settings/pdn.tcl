@@ -19,6 +19,8 @@ set top_straps {
   M9 1.6 43.2 10.0
 }
 set top_strap_spacing {M5 0.072 M6 0.096 M7 0.096 M8 0.4 M9 0.4}
+set memory_strap_pitch 3.6
+set memory_strap_offset 1.0
 
 # via arrays spaced to the deck: V6 cuts 45 nm apart, V8 as gds/wires wants
 set top_cut_pitch {M6 {0.34 0.08} M8 0.114}

@@ -2,6 +2,25 @@
 set place_density {rampion_slice 0.62 rampion 0.60}
 set place_padding 1
 
+# the routability mode of global placement estimates congestion with these adjustments, set above the
+# global route's so that it sees the dense fields as congested and spreads them: in the first pass
+# the slice's comparator field read 93% of the raw M4 tracks, 79% of M3 and 65% of M2 at global route,
+# and it held over half of the detailed router's violations (the top's hub region held most of its)
+set place_route_adjustment {M2 0.35 M3 0.30 M4 0.30 M5 0.20 M6 0.20 M7 0.20}
+
+# a layer adjustment on each layer of the level's signal range
+proc apply_route_adjustment {adjustments signal_low signal_high} {
+  set tech [ord::get_db_tech]
+  set low [[$tech findLayer $signal_low] getRoutingLevel]
+  set high [[$tech findLayer $signal_high] getRoutingLevel]
+  foreach {layer adjustment} $adjustments {
+    set number [[$tech findLayer $layer] getRoutingLevel]
+    if {$number >= $low && $number <= $high} {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+}
+
 # legalization reach in sites and rows: a buffer that repair drops over a slice must reach the
 # nearest channel or strip, up to half a slice away
 set detail_max_displacement {1500 300}

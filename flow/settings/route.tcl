@@ -1,6 +1,12 @@
-# global routing: a little held back on M2 and M3, where pin access crowds. the slice's horizontal
-# layers carry the bank buses across its logic column, so any M4 held back overflows there
-set route_adjustment {M2 0.15 M3 0.10 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
+# global routing: held back on every layer, most where pin access crowds M2, so that the detailed
+# router finds room in the dense fields; the first pass held back only M2 and M3 (0.15, 0.10) and
+# left 9,469 violations after two iterations, over half in the slice's comparator field
+set route_adjustment {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
+
+# electrical repair on the routed estimate keeps a margin, since detours in detailed routing put the
+# first pass's slice 46 pins over the 320 ps slew limit at SS
+set repair_slew_margin 15
+set repair_cap_margin 10
 
 # detailed routing
 set droute_iterations 64
