@@ -273,8 +273,6 @@ module rampion_tb;
     snoop_rec s;
     bit [11:0] id = alloc_id();
     bit [40:0] reserved = q.fixed_reserved ? q.reserved : pick_reserved();
-    hsnp_valid = 1'b1;
-    hsnp_data = {reserved, 1'(q.op), id, q.line};
     host_credits--;
     host_sent++;
     last_snoop_slice = slice_of(q.line);
@@ -284,6 +282,11 @@ module rampion_tb;
       $display("%0.3f hsnp %s ID %0d line %h reserved %h", $realtime, q.op ? "SnpInv" : "SnpData", id, q.line, reserved);
     if (q.keep)
       host_done.push_back(s);
+
+    // drive the port after the model call, because verilator 5.046 can drop a write that a
+    // class method call follows in the same branch and fold hsnp_valid to its earlier 0
+    hsnp_valid = 1'b1;
+    hsnp_data = {reserved, 1'(q.op), id, q.line};
   endfunction
 
   always @(negedge link_clk) begin
