@@ -23,21 +23,26 @@ proc new_buffer {name master x y} {
   return $inst
 }
 
-proc new_net {name} {
+proc new_net {name {type CLOCK}} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} {
     error "clock: net $name exists already"
   }
-  $net setSigType CLOCK
+  $net setSigType $type
   return $net
 }
 
-# a chain is a row of delay buffers ending in one driver of its own master, between a fixed head
-# net and a fixed tail net, spread evenly from one point to another, across first and then along
-# when the flag says so; building it again replaces the cells of the same name
-# the first cell stands at the head, so that the head net stays the same whatever the length
+# a chain carries the clock from a fixed head net to a fixed tail net in hops, each started by a
+# repeater and ended by a group of closely spaced delay buffers, and then one driver of its own
+# master, laid from one point to another, across first and then along when the flag says so;
+# building it again replaces the cells of the same name
+# a stage is then the delay buffer's own delay, and the number of hops follows the distance alone.
+# the first repeater stands at the head, so that the head net stays the same whatever the length
+# the links between delay buffers are signal nets, which the router keeps on the lower layers. as
+# clock nets they were held to M6 and M7, and the dense chains of the first routed top came out up
+# to 62 ps later than their estimate
 proc build_chain {name head tail delays last_master from to {across_first 0}} {
-  global clock_delay_buffer
+  global clock_delay_buffer clock_chain_pitch clock_chain_hop clock_chain_repeater
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {[string match ${name}_* [$inst getName]]} {
@@ -54,17 +59,37 @@ proc build_chain {name head tail delays last_master from to {across_first 0}} {
   set bend [expr {$across_first ? [list $x1 $y0] : [list $x0 $y1]}]
   set path [list $from $bend $to]
   set length [path_length $path]
+
+  # cells by distance along the path; a chain of no length keeps its delay buffers at the head
+  set hops [expr {int(ceil($length / $clock_chain_hop))}]
+  set stages {}
+  if {$hops == 0} {
+    for {set index 0} {$index < $delays} {incr index} {
+      lappend stages [list $clock_delay_buffer 0.0]
+    }
+  }
+  for {set hop 0} {$hop < $hops} {incr hop} {
+    set start [expr {$length * $hop / $hops}]
+    set end [expr {$length * ($hop + 1) / $hops}]
+    lappend stages [list $clock_chain_repeater $start]
+    set count [expr {$delays / $hops + ($hop < $delays % $hops)}]
+    set pitch [expr {min($clock_chain_pitch, ($end - $start) / 2.0 / max(1, $count))}]
+    for {set index 0} {$index < $count} {incr index} {
+      lappend stages [list $clock_delay_buffer [expr {$end - $pitch * ($count - $index)}]]
+    }
+  }
+  lappend stages [list $last_master $length]
+
   set cells {}
   set input $head
-  for {set index 0} {$index <= $delays} {incr index} {
-    set master [expr {$index < $delays ? $clock_delay_buffer : $last_master}]
-    lassign [along $path [expr {$delays == 0 ? $length : $length * $index / $delays}]] x y
-    set inst [new_buffer ${name}_$index $master $x $y]
+  for {set index 0} {$index < [llength $stages]} {incr index} {
+    lassign [lindex $stages $index] master distance
+    set inst [new_buffer ${name}_$index $master {*}[along $path $distance]]
     [$inst findITerm A] connect $input
-    if {$index < $delays} {
-      set input [new_net ${name}_net_$index]
-    } else {
+    if {$index == [llength $stages] - 1} {
       set input $tail
+    } else {
+      set input [new_net ${name}_net_$index [expr {$master eq $clock_delay_buffer ? "SIGNAL" : "CLOCK"}]]
     }
     [$inst findITerm Y] connect $input
     lappend cells $inst
@@ -129,6 +154,15 @@ proc is_register {inst} {
   return [regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]
 }
 
+proc drives_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # every net of the tree below a tap, following buffers and inverters
 proc tree_nets {tap} {
   set nets [list $tap]
@@ -149,6 +183,9 @@ proc tree_nets {tap} {
 }
 
 # leaf nets drive registers and no buffer
+# the tree builder's dummy loads (clkload) balance a leaf and drive nothing, so they do not count as
+# buffers. counted, they made their leaves look like upper levels, and the first routed top had up
+# to 90 registers moved onto one leaf buffer, some 60 um from it
 proc leaf_nets {tap} {
   set leaves {}
   foreach net [tree_nets $tap] {
@@ -156,8 +193,11 @@ proc leaf_nets {tap} {
     set buffers 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] eq "INPUT"} {
-        incr registers [is_register [$iterm getInst]]
-        incr buffers [regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
+        set inst [$iterm getInst]
+        incr registers [is_register $inst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] && [drives_net $inst]} {
+          incr buffers
+        }
       }
     }
     if {$registers > 0 && $buffers == 0} {
@@ -478,8 +518,39 @@ dict for {key chain} $chains {
   }
 }
 
-# the link side of the register files joins the leaf net nearest each
-hang_on_leaf $link_memory_pins $link_net
+# the link side of the register files
+# each clock pin gets a driver of its own beside the nearest leaf's, on that leaf's input net. a
+# register file's clock pin is 25 fF, and hung on the leaf itself it slowed the edge at that leaf's
+# flops to 123 ps at TT
+set link_leaves [leaf_nets $link_net]
+set memory_index 0
+foreach iterm $link_memory_pins {
+  lassign [micron_point $iterm] x y
+  set best {}
+  foreach net $link_leaves {
+    foreach output [$net getITerms] {
+      if {[$output getIoType] eq "OUTPUT"} {
+        lassign [micron_point $output] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [$output getInst]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "clock: no link_clk leaf for [[$iterm getInst] getName]"
+  }
+  set leaf_driver [lindex $best 1]
+  set driver [new_buffer clock_link_memory_$memory_index $clock_tap_driver {*}[micron_point [$leaf_driver findITerm Y]]]
+  [$driver findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set net [new_net clock_link_memory_net_$memory_index]
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "clock: %s/%s on %s beside %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$driver getName] [$leaf_driver getName] [lindex $best 0]]
+  incr memory_index
+}
 
 # trim the chains to the window, with the derates of the constraints taken out
 # the hub's regions and the memories aim at the window's middle, the slice pins at that less the
@@ -510,16 +581,23 @@ proc leg_estimate {leg} {
   estimate_parasitics -placement
 }
 
+# mean delay of a chain's delay buffers, each to the input of the cell after it
 proc stage_delay {chain} {
+  global clock_delay_buffer
   set block [ord::get_db_block]
   set name [dict get $chain name]
   set count [dict get $chain delays]
   if {$count == 0} {
     return 0.0
   }
-  set first [arrival [[$block findInst ${name}_0] findITerm A]]
-  set last [arrival [[$block findInst ${name}_$count] findITerm A]]
-  return [expr {($last - $first) / $count}]
+  set sum 0.0
+  for {set index 0} {[set inst [$block findInst ${name}_$index]] ne "NULL"} {incr index} {
+    if {[[$inst getMaster] getName] eq $clock_delay_buffer} {
+      set next [$block findInst ${name}_[expr {$index + 1}]]
+      set sum [expr {$sum + [arrival [$next findITerm A]] - [arrival [$inst findITerm A]]}]
+    }
+  }
+  return [expr {$sum / $count}]
 }
 
 set last_shifts {}

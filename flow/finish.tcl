@@ -46,17 +46,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# parasitics from the kit's extraction rules, one rule set for every corner
-source $root/flow/settings/rc.tcl
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef $out/final.spef
-
-# constraints against the routed tree
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 # outputs without the cells that carry no logic
 set physical {}
 foreach inst [$block getInsts] {
@@ -68,5 +57,17 @@ foreach inst [$block getInsts] {
 write_db $out/final.odb
 write_def $out/final.def
 write_verilog -remove_cells $physical $out/final.v
+
+# parasitics from the kit's extraction rules, one rule set for every corner; extraction drops the
+# router's patches from the database in memory, so it follows the writes
+source $root/flow/settings/rc.tcl
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef $out/final.spef
+
+# constraints against the routed tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set report_stage final
 source $root/flow/report.tcl

@@ -29,8 +29,8 @@ detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $repair_setup_margin_cts -max_utilization $repair_max_utilization
-repair_timing -hold -hold_margin [dict get $repair_hold_margin $level] \
+repair_timing -setup -setup_margin [dict get $grt_setup_margin $level] -max_utilization $repair_max_utilization
+repair_timing -hold -hold_margin [dict get $grt_hold_margin $level] \
   -max_utilization $repair_hold_max_utilization
 global_route -start_incremental
 global_connect

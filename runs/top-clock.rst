@@ -48,7 +48,7 @@ Global routing overflowed at first and cleared in its extra iterations. The fina
     M7             3661925        103444            2.82%             0 /  0 /  0
     Total         10943832       1123361           10.26%             0 /  0 /  0
 
-The top's clock nets are routed on M6 and M7 only, since OpenROAD sets one layer range for every clock net and the branches must stay on those layers. The hub's leaf nets therefore reach their flops through via stacks from M6.
+The top's clock nets above the leaves are routed on M6 and M7, where the router holds its clock layer range. Leaf nets are not held to that range and route on M2 to M7 (a later reading of the router, run clock-chains).
 
 Detailed routing
 ----------------

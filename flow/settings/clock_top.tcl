@@ -12,6 +12,12 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 # fine step to trim arrivals by
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_trim_rounds 6
+# repeaters carry a chain's wire in hops of at most this length, in um, and the delay buffers stand
+# at most the pitch apart at the hops' ends; delay buffers spread over a long way gave the far
+# regions stages of up to 76 ps, and routing moved such a chain by up to 47 ps
+set clock_chain_hop 60.0
+set clock_chain_pitch 3.0
+set clock_chain_repeater BUFx12f_ASAP7_75t_L
 # a chain is changed only when its sinks are off by more than this many stages
 set clock_trim_dead_band 0.4
 

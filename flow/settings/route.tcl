@@ -8,6 +8,12 @@ set route_adjustment {M2 0.25 M3 0.20 M4 0.15 M5 0.10 M6 0.10 M7 0.10}
 set repair_slew_margin 15
 set repair_cap_margin 10
 
+# repair at global route, in ps (the kit's time unit): setup keeps what extraction takes after
+# routing (the slice read -0.2 ps at global route and -38.9 ps on its extracted layout), hold keeps
+# the slice's margin for the top's flat timing, which reads a block's registers 4 to 6 ps worse
+set grt_setup_margin {rampion_slice 40 rampion 20}
+set grt_hold_margin {rampion_slice 8 rampion 3}
+
 # detailed routing
 set droute_iterations 64
 
