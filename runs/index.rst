@@ -150,6 +150,42 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      -
      - 140,471
      - `top-clock`_
+   * - route-congestion
+     - slice
+     - c062fd4
+     - global route
+     -
+     - -0.2
+     - -0.2
+     - 0.0
+     - 0
+     -
+     - 12,410
+     - `route-congestion`_
+   * - slice-full-route
+     - slice
+     - c062fd4
+     - detailed route, extracted
+     -
+     - -38.9
+     - -319.2
+     - -4.3
+     - 0
+     - 0
+     - 12,410
+     - `slice-full-route`_
+   * - slice-full-route-margins
+     - slice
+     - 2002aad
+     - detailed route, extracted
+     - 27,660
+     - -4.4
+     - -4.4
+     - 2.6
+     - 0
+     - 0
+     - 12,410
+     - `slice-full-route`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst
@@ -157,3 +193,6 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
 .. _top-place: top-place.rst
 .. _slice-route: slice-route.rst
 .. _top-clock: top-clock.rst
+.. _route-congestion: route-congestion.rst
+.. _slice-full-route: slice-full-route.rst
+.. _clock-chains: clock-chains.rst

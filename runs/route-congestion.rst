@@ -1,0 +1,36 @@
+Routing congestion
+==================
+
+The first pass's detailed route did not converge at either level (runs slice-route and top-clock). This run traced the violations to two crowded places and changed the placement, the global route and the top's floorplan to relieve them. Usage figures below come from ``scripts/route_usage.py``, which sets the global route's guides against the raw track count of each layer in 10 um bins (5 um at the top), with no adjustment or blockage taken off.
+
+Cause
+-----
+
+In the slice, the router's violations of the first pass lay in a field about 30 um across in the middle of the logic column (x 50 to 80 um, y 30 to 60 um), where the snoop queue's comparators sit (OA22, XNOR2 and AND4 gates). Cell density there was no higher than elsewhere (58% in every 10 um bin), but the comparators' fan-in made global route fill 88% of the raw M4 tracks and 64% of M3 in the worst bin. Global route had held back only 0.15 of M2 and 0.10 of M3, so it reported no overflow.
+
+At the top, the violations lay in the long leg's trunk strip near the hub (x 100 to 250 um, y 95 to 125 um). The strip was 15 um high and carries every bus between the hub and S0 to S3. Along it, M4 and M6 ran at 90 to 107% of their raw tracks in 5 um bins, and M2 at 55 to 70%. The top's cells are sparse (at most 38% in any 25 um bin), so this is the strip's width and not placement density.
+
+Fix
+---
+
+* Global placement's routability mode now estimates congestion with adjustments of 0.35 on M2, 0.30 on M3 and M4 and 0.20 above, so that it sees the dense field and spreads it. At the slice it inflated the comparator cells by about 1.5%. At the top it found 36% of its tiles over and stopped at its least congested snapshot without effect, at a cost of about 15 minutes.
+* Global route holds back 0.25 of M2, 0.20 of M3, 0.15 of M4 and 0.10 above.
+* The top's strips are 25 um in the long leg and 20 um in the short one, which makes the L 721.9 x 545.4 um.
+
+Results
+-------
+
+Slice, flow of c062fd4, with the bank clock drivers and port buffers of the same commit:
+
+=============================== ================= ==================
+figure                          first pass        this run
+=============================== ================= ==================
+worst M4 bin at global route    88%               72%
+worst M3 bin at global route    64%               56%
+global route overflow           0                 0
+WNS at global route (SS)        +0.3 ps           -0.2 ps
+violations after iteration 0    17,767            11,412
+violations after iteration 1    9,469             2,926
+violations after iteration 2    9,348             2,321
+time per iteration              13 to 20 min      11 to 14 min
+=============================== ================= ==================
