@@ -71,7 +71,7 @@ The plan was reviewed before design work began by reviewers who had no part in i
      - A clock window of 485 to 585 ps allowed 100 ps of skew in a slice and 613 ps of derated arrival.
      - high
      - A window of 515 to 560 ps at SS without derate, 45 ps inside a slice and 30 ps of the mean at port registers; the clock table reports both with and without derate.
-     - in part: the trunk's arrivals at the tree stage, 524 to 567 ps at the hub and 527 to 543 ps at the slices' sinks, counting the slice's own 171 ps (run top-clock); the clock table on the routed layout is not yet run
+     - in part: the trunk's arrivals at the tree stage, 520.7 to 556.4 ps at the hub and 530.6 to 555.7 ps at the slices' sinks, counting the slice's own 171 ps, and port registers within 26.2 ps of their mean after global route (run clock-chains); the slice's sinks within 22.8 ps on its extracted layout (sign-off's skew, run slice-full-route); the clock table on the routed top is not yet run
    * - B3
      - A response beat followed by four data beats gave at most 0.8 lines per four link_clk cycles.
      - medium
@@ -81,7 +81,7 @@ The plan was reviewed before design work began by reviewers who had no part in i
      - With both banks side by side, the second bank's 267 pins needed 73% of the M2 and M4 tracks above the first.
      - medium
      - One bank at each end of the slice, the left one mirrored, both pin edges facing the pipeline.
-     - slice floorplan and its global route: M2 42.6% and M4 29.2% of tracks used, no overflow (run slice-route)
+     - slice floorplan and its global route: M2 42.6% and M4 29.2% of tracks used, no overflow (run slice-route); the slice routed without violations, and sign-off's routing, drc and lvs pass on it (run slice-full-route)
    * - R1
      - Publishing the egress write pointer once per four-beat message changed two Gray bits in one edge, and the link side could read a count of seven.
      - high

@@ -13,7 +13,7 @@ At the top, the violations lay in the long leg's trunk strip near the hub (x 100
 Fix
 ---
 
-* Global placement's routability mode now estimates congestion with adjustments of 0.35 on M2, 0.30 on M3 and M4 and 0.20 above, so that it sees the dense field and spreads it. At the slice it inflated the comparator cells by about 1.5%. At the top it found 36% of its tiles over and stopped at its least congested snapshot without effect, at a cost of about 15 minutes.
+* Global placement's routability mode now estimates congestion with adjustments of 0.35 on M2, 0.30 on M3 and M4 and 0.20 above, so that it sees the dense field and spreads it. At the slice it inflated about 1% of the cell area in its first rounds. At the top it found 36% of its tiles over and stopped at its least congested snapshot without effect, at a cost of about 15 minutes.
 * Global route holds back 0.25 of M2, 0.20 of M3, 0.15 of M4 and 0.10 above.
 * The top's strips are 25 um in the long leg and 20 um in the short one, which makes the L 721.9 x 545.4 um.
 
@@ -34,3 +34,21 @@ violations after iteration 1    9,469             2,926
 violations after iteration 2    9,348             2,321
 time per iteration              13 to 20 min      11 to 14 min
 =============================== ================= ==================
+
+Top, flow of 2002aad (with the clock fixes of run clock-chains), placed, given its tree and routed globally from the frozen RTL with the reset change of 57a45d0. The top's tree and global route used the slice's views from its first full route, since the slice's second route came in while the top was at global route. In the long strip (x 150 to 400 um, y 90 to 130 um), with each guide's whole length counted in 5 um bins, as for the figures under Cause:
+
+=============================== ================= ==================
+figure                          first pass        this run
+=============================== ================= ==================
+worst M4 bin in the long strip  108%              88%
+worst M6 bin in the long strip  99%               85%
+worst M2 bin in the long strip  70%               63%
+global route overflow           0                 0
+violations after iteration 0    21,511            13,347
+violations after iteration 1    (stopped)         2,208
+violations after iteration 2    (stopped)         1,562
+=============================== ================= ==================
+
+The top's placement took 37 minutes, against 11 to 16 before, most of it in the routability mode's global routes, and its global route stage 18 minutes in overflow iterations before it reached none.
+
+Timing at the top did not follow. After the tree the top reads -76.6 ps at SS and -177.2 ps at global route (TNS -9,788.8 ps), on paths from the device snoop staging into the lsnp port register. Placement puts each slice's staging entries toward its slice, up to 300 um out along the strips, while the merge onto lsnp and its port register sit in the hub. A placement region that held the staging in the hub stopped global placement with GPL-0304: the placer counted every fixed instance of the die against the region's free area and set its density to zero. Placing the staging registers as fixed cells in the hub before global placement is the next attempt.

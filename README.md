@@ -8,57 +8,56 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 ## Status
 
-The design is not signed off. Both levels have their clock trees and are routed globally without overflow. Detailed routing does not converge in the time of one session: the slice's full run fell from 17,767 violations to 3,127 in seven iterations of about 15 minutes each and was stopped, so this pass routed each level for a fixed number of iterations and went on to GDS and sign-off with the violations left, to see every other failure. The RTL is frozen at 98ee463 (runs/rtl-freeze). The top's routed layout of this pass is of the RTL before the freeze, whose single FREE_MIN and AGE_MAX register could not reach the far slice in time.
+The design is not signed off. The slice is routed without violations and a whole sign-off run on it says SIGNOFF OPEN, with 25 checks passed and two open: setup -4.4 ps at SS on one endpoint, and 23 scan-enable pins over the slew limit after routing (runs/slice-full-route, recorded in `runs/signoff.csv`). The top was placed, given its tree and routed globally again from the frozen RTL with wider trunk strips and a rebuilt clock trunk (runs/route-congestion, runs/clock-chains). Its detailed route fell from 13,347 violations to 119 in 12 iterations and had not finished when this pass ended, so the top has no sign-off run on this pass's layout. It misses timing by 177.2 ps at SS at global route, on the device snoop staging, which placement puts out along the strips while its merge onto lsnp sits in the hub.
+
+The RTL froze at 98ee463 (runs/rtl-freeze). One change has been made since, with its reason from the top's tree-stage report: each slice's reset copy stands on its own and resets that slice's configuration copy (57a45d0). The bench was changed once since, to drive hsnp after the model call, around a Verilator 5.046 fault that folded a netlist gate to 0 in the gate-level workload (67dbe47).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core_clk / link_clk / apb_clk | 1.125 GHz / 1.0 GHz / 100 MHz | constrained at 888.8 / 1000 / 10000 ps in both levels' SDC | both levels' SDC, 6c0e3ef |
-| slice WNS at SS (5% OCV, scan, uncertainty) | at least -44 ps before routing | +7.9 ps placed, +8.6 ps after the tree, +0.3 ps at global route, TNS 0 | runs/slice-route, 81170fc |
-| top WNS at SS | at least -44 ps before routing | -1.1 ps placed, -58.3 ps after the tree, -121.0 ps at global route, all on the shared configuration register fixed at the freeze | runs/top-clock, fed93ed |
-| slice clock tree | within 45 ps inside the slice | 161.2 to 202.8 ps, 41.6 ps apart, at global route (SS, no derate) | runs/slice-route |
-| core_clk sinks | 515 to 560 ps at SS without derate | hub 524.2 to 566.7 ps, slice sinks 527.6 to 543.3 ps with the slice's 171 ps, at the tree stage (trunk script's figures) | runs/top-clock |
-| link_clk insertion | at most 350 ps | 118.4 to 176.5 ps at the tree stage | runs/top-clock |
-| global route overflow | none | slice 0, top 0 | runs/slice-route, runs/top-clock |
-| detailed route | no violations | slice 9,469 after two iterations, top 21,511 after one (first pass, stopped early) | runs/slice-route, runs/top-clock |
-| slice cells (estimate) | 22,000 | 25,488 synthesized, 27,206 at global route, at REQ_DEPTH 8 (28,931 synthesized at 16) | runs/slice-size, runs/slice-route |
-| top cells (estimate) | 14,000 | 22,656 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 62390d2 |
+| slice WNS at SS (5% OCV, scan, uncertainty) | at least -44 ps before routing | +1.8 ps placed, +7.5 ps after the tree, +39.6 ps at global route (repaired with 40 ps in hand), -4.4 ps on the extracted layout (one endpoint) | runs/slice-full-route, 2002aad |
+| top WNS at SS | at least -44 ps before routing | -2.0 ps placed, -76.6 ps after the tree, -177.2 ps at global route (TNS -9,788.8 ps), all but a few paths from the device snoop staging into the lsnp port register; missed | runs/route-congestion, 2002aad |
+| slice clock tree | within 45 ps inside the slice | mean insertion 159.8 ps at SS, skew 22.8 ps, clock slew 40.0 ps at TT, on the extracted layout (sign-off's figures) | runs/slice-full-route |
+| core_clk sinks | 515 to 560 ps at SS without derate | hub 520.7 to 556.4 ps, slice sinks 530.6 to 555.7 ps with the slice's 171 ps, at the tree stage (trunk script's figures); 424 of 4,337 hub sinks outside the window after global route | runs/clock-chains |
+| link_clk insertion | at most 350 ps | 118.0 to 142.5 ps at the tree stage | runs/clock-chains |
+| global route overflow | none | slice 0, top 0 | runs/route-congestion |
+| detailed route | no violations | slice none, in 21 iterations of about an hour in all; top 119 after 12 iterations, not finished | runs/slice-full-route, runs/route-congestion |
+| slice cells (estimate) | 22,000 | 25,486 synthesized, 27,660 at global route, at REQ_DEPTH 8 (28,931 synthesized at 16) | runs/slice-size, runs/slice-full-route |
+| top cells (estimate) | 14,000 | 22,992 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 57a45d0 |
 | macros | 29 | 29 (16 x 256x128, 8 x 256x64, 5 x 64x64) | top synthesis, 62390d2 |
-| slice footprint | about 120 x 95 um, 53% | 131.3 x 95.0 um, 54.5% at global route | runs/slice-route |
-| L outline | about 660 x 530 um | 716.7 x 535.7 um, 78.8% used over the L's own 141,147 um2 on the first pass's final database | `scripts/cell_share.py` |
-| SLVT share | at most 28% | slice 12.6%, top 8.2%, whole design 12.1% of standard cells without taps and fill, on the first pass's final databases | `scripts/cell_share.py` |
-| snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, 98ee463 |
-| snoop_latency | at most 14 core cycles | 10 | bench run latency, 98ee463 |
-| dirty_latency | at most 18 core cycles | 12 | bench run latency, 98ee463 |
-| bench | every run passes | all 12 runs pass | `signoff --only bench`, 98ee463 |
-| coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 209 and 354 points) | `make coverage`, 98ee463 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the frozen RTL | `.ci/run` on a clean clone, 98ee463 RTL |
+| slice footprint | about 120 x 95 um, 53% | 131.3 x 95.0 um, 54.8% on the routed layout (sign-off's utilization) | runs/slice-full-route |
+| L outline | about 660 x 530 um | 721.9 x 545.4 um with 25 um and 20 um trunk strips; 74.1% used over the L at global route (the flow's figure), not yet measured on a routed top | runs/route-congestion |
+| SLVT share | at most 28% | slice 11.4% on its routed layout and top 7.1% at global route (the flow's figures, with fill and taps counted); 12.1% of the whole design's standard cells without taps and fill on the first pass's final databases | `scripts/cell_share.py`, first pass |
+| snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, 2002aad |
+| snoop_latency | at most 14 core cycles | 10 | bench run latency, 2002aad |
+| dirty_latency | at most 18 core cycles | 12 | bench run latency, 2002aad |
+| bench | every run passes | all 12 runs pass (17 of 17 items) | `.ci/run` on a clean clone, 2002aad |
+| coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 211 and 354 points) | `.ci/run` on a clean clone, 2002aad |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` on a clean clone, 2002aad |
 | protocol models | pass, each under 5 minutes | messages 3.4 M states in 180 s, pipeline 8.7 M states in 252 s | `make model`, 5cd1629 |
 
-### First sign-off pass
+### Sign-off
 
-`signoff run` ran on the slice (`-D slice_dir=build/slice_dirty --only logic,layout,decks,timing`) and on the top (`-D slice_dir=build/slice_dirty --only logic,layout,timing`, on a checkout of the RTL before the freeze), each on its first-pass layout with the route unfinished. Both say SIGNOFF FAIL. What each level passed and failed:
+The slice's whole run (`signoff run signoff/rampion_slice.toml --record`, on the layout of 2002aad) says SIGNOFF OPEN. The top's run is described under Status.
 
-| check | slice | top |
-|---|---|---|
-| size, equiv, rtl, placement, macros, grid, antenna, corners, parasitics, sdc, constrained, exceptions | pass | pass |
-| structure, crossings | pass | fail: 73 unread APB data inputs not listed, and 32 paths from the scan_in ports into the slices with no crossing entry |
-| power, ir | pass | open: the workload fails on the final netlist (engine did not settle), not yet explained |
-| routing | fail: 9,469 router violations left | fail: 21,511 left |
-| drc, lvs | fail: the unfinished route (1,408 M3 corner spacings, 245 shorts), and 4 M2 shapes of the database missing from the GDS | not run |
-| slack | fail: setup -33.7 ps at SS, hold -3.6 ps at FF | fail: setup -188.0 ps at SS, hold -32.9 ps at FF |
-| clocks | fail: clock slew 79.7 ps at TT on 9 pins (limit 60) | fail: port registers up to 67.9 ps from their mean (limit 44.4), clock slew 123.1 ps at TT on 132 pins |
-| electrical | fail: 46 pins over the slew limit at SS | fail: 130 pins over |
-| bench, coverage, mutants, gatesim, drc and lvs at the top, levels, record | not run in this pass | not run in this pass |
+| check | slice |
+|---|---|
+| lock, design, bench, coverage, mutants, gatesim | pass |
+| size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions | pass (power 19.3 mW, drop 0.17%) |
+| slack | open: setup -4.4 ps at SS on 1 of 8,578 endpoints, hold +5.5 ps |
+| electrical | open: 23 pins over the 320 ps slew limit at SS, worst 357.6 ps, on scan enable pins |
+| antenna, frozen, rebuilt, levels, goals, faults | not applicable (the kit has no antenna rules; nothing is frozen, rebuilt, planted or bounded) |
 
-Every failure is a row in `signoff/pending` with its figure. Of the project's own scripts, on this pass's final netlists and databases: the scan flush passes at both levels (the slice's 4 chains of 1,038, 1,038, 1,038 and 1,037 flops in 1,294 shift cycles at 10 ns, and the top's 35 chains in 4,460), the four-state run passes (1,812 samples known after reset, top of the RTL before the freeze), and the SLVT share passes. Flat timing and the clock table have run only on stand-in inputs from the placed databases (doc/checks.rst), not on this pass.
+The top's last sign-off run is the first pass's, on a layout of the RTL before the freeze with an unfinished route (runs/top-clock). Its failures and what has changed since are rows in `signoff/pending`: the unread APB and local-request bits and the scan_in crossings are now listed in the configuration, and the gate-level workload failure came from a Verilator fault that the bench now avoids. None of that has been confirmed by a run on a routed top yet.
+
+Every open item is a row in `signoff/pending` with its figure. Of the project's own scripts: the slice's scan flush passes on its routed netlist (4 chains of 1,038, 1,038, 1,038 and 1,037 flops in 1,294 shift cycles at 10 ns). Flat timing, the clock table, the SLVT share, the four-state run and the top's scan flush need the routed top and were not run on this pass.
 
 Open, each with its figure in `signoff/pending` or above:
 
-* detailed routing to no violations at both levels, which needs a run of a few hours at the slice, and the top's layout again from the frozen RTL;
-* every sign-off check that a clean route decides (DRC, LVS, timing on the extracted layout, power and drop), flat timing across the levels and the clock table on the routed layout;
-* the far hub region of the top's trunk, up to 6.7 ps late against the window (16.1 ps in the frozen RTL's tree run), which needs a stronger trunk up the short strip;
-* the top's tree stage on the frozen RTL reads -39.4 ps at SS, now on the hub's reset into the far slices' configuration copies (run top-clock);
-* the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um and the L to 716.7 um;
+* the top's setup on the device snoop staging, which needs the staging placed in the hub (runs/route-congestion);
+* a repair stage on the routed database, for the slice's last endpoint and its scan-enable slew: this OpenROAD build's resizer stops with RSZ-0074 or crashes in the global router's callback on a routed database (runs/slice-full-route);
+* buffer banks 0 and 3 of the top arrive about 40 ps late after global route, behind the first hop from the gate cluster (runs/clock-chains);
+* the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um, and the wider trunk strips, which make the L 721.9 x 545.4 um against about 660 x 530 um;
 * the locked cell limits of both levels (44,000 and 28,000) are twice the requirements' estimates (22,000 and 14,000); the figures above are held to the requirements' estimates.
 
 ## Building and testing
@@ -85,6 +84,6 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants` on the top and
 | `make checks-selftest` | the own timing and share scripts failing on bad inputs |
 | `make check-floorplan` | the floorplan script on both placed levels |
 
-The sign-off command is the project's sign-off, and only its SIGNOFF PASS is signed off. The own scripts stand beside it for what it does not judge (flat timing, the clock table against the plan's targets, the scan flush), and none of them re-checks what it checks. `make signoff` stops at detailed routing while the router leaves violations. The first pass below was routed for a fixed number of iterations (FLOW_DROUTE_ITERATIONS, with FLOW_ROUTE_DIRTY=1 to go on with violations), outside make.
+The sign-off command is the project's sign-off, and only its SIGNOFF PASS is signed off. The own scripts stand beside it for what it does not judge (flat timing, the clock table against the plan's targets, the scan flush), and none of them re-checks what it checks. `make signoff` stops at detailed routing while the router leaves violations. A pass may route for a fixed number of iterations (FLOW_DROUTE_ITERATIONS, with FLOW_ROUTE_DIRTY=1 to go on with violations), outside make. The slice's detailed route takes about an hour at 8 threads and the top's longer, so `make signoff` from an empty `build/` takes most of a session.
 
 Results go to `build/`, which is not committed. `runs/` keeps the table of runs and a short record of each run that decided something.
