@@ -46,4 +46,4 @@ Open
 
 * After global route, buffer banks 0 and 3 arrive at 603.1 and 585.3 ps, against 564.2 and 556.9 ps before. The first hop from the gate cluster takes 54.7 ps there against 23.3 ps estimated, which points at M6 and M7 crowding at the notch corner, where the eight double-width branches leave. Not yet fixed.
 * Regions arrive about 11 ps later after global route than estimated, and the trim uses the estimate. The last trim round is not measured again.
-* Detailed routing, extraction and sign-off had not been run on the fix when this record was written.
+* The top was then routed in detail with this trunk. The router stalled at 119 violations after 12 iterations, 21 of them M6 Rect Only: the branches' rule of double width (64 nm) is not in the width table of M6 and M7 (32, 160, 288, 416 and 544 nm). The rule must take an allowed width, or double spacing alone. Extraction and sign-off of the top have not been run on this trunk.

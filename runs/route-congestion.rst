@@ -47,6 +47,7 @@ global route overflow           0                 0
 violations after iteration 0    21,511            13,347
 violations after iteration 1    (stopped)         2,208
 violations after iteration 2    (stopped)         1,562
+violations after iteration 12   (stopped)         119, then stalled and stopped
 =============================== ================= ==================
 
 The top's placement took 37 minutes, against 11 to 16 before, most of it in the routability mode's global routes, and its global route stage 18 minutes in overflow iterations before it reached none.

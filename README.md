@@ -8,7 +8,7 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 ## Status
 
-The design is not signed off. The slice is routed without violations and a whole sign-off run on it says SIGNOFF OPEN, with 25 checks passed and two open: setup -4.4 ps at SS on one endpoint, and 23 scan-enable pins over the slew limit after routing (runs/slice-full-route, recorded in `runs/signoff.csv`). The top was placed, given its tree and routed globally again from the frozen RTL with wider trunk strips and a rebuilt clock trunk (runs/route-congestion, runs/clock-chains). Its detailed route fell from 13,347 violations to 119 in 12 iterations and had not finished when this pass ended, so the top has no sign-off run on this pass's layout. It misses timing by 177.2 ps at SS at global route, on the device snoop staging, which placement puts out along the strips while its merge onto lsnp sits in the hub.
+The design is not signed off. The slice is routed without violations and a whole sign-off run on it says SIGNOFF OPEN, with 25 checks passed and two open: setup -4.4 ps at SS on one endpoint, and 23 scan-enable pins over the slew limit after routing (runs/slice-full-route, recorded in `runs/signoff.csv`). The top was placed, given its tree and routed globally again from the frozen RTL with wider trunk strips and a rebuilt clock trunk (runs/route-congestion, runs/clock-chains). Its detailed route fell from 13,347 violations to 119 in 12 iterations and then stalled, and was stopped, so the top has no sign-off run on this pass's layout. Of the 119, 21 are M6 Rect Only where the trunk branches' double-width rule (64 nm) meets M6 and M7, whose width table allows only 32, 160, 288, 416 and 544 nm. It misses timing by 177.2 ps at SS at global route, on the device snoop staging, which placement puts out along the strips while its merge onto lsnp sits in the hub.
 
 The RTL froze at 98ee463 (runs/rtl-freeze). One change has been made since, with its reason from the top's tree-stage report: each slice's reset copy stands on its own and resets that slice's configuration copy (57a45d0). The bench was changed once since, to drive hsnp after the model call, around a Verilator 5.046 fault that folded a netlist gate to 0 in the gate-level workload (67dbe47).
 
@@ -21,7 +21,7 @@ The RTL froze at 98ee463 (runs/rtl-freeze). One change has been made since, with
 | core_clk sinks | 515 to 560 ps at SS without derate | hub 520.7 to 556.4 ps, slice sinks 530.6 to 555.7 ps with the slice's 171 ps, at the tree stage (trunk script's figures); 424 of 4,337 hub sinks outside the window after global route | runs/clock-chains |
 | link_clk insertion | at most 350 ps | 118.0 to 142.5 ps at the tree stage | runs/clock-chains |
 | global route overflow | none | slice 0, top 0 | runs/route-congestion |
-| detailed route | no violations | slice none, in 21 iterations of about an hour in all; top 119 after 12 iterations, not finished | runs/slice-full-route, runs/route-congestion |
+| detailed route | no violations | slice none, in 21 iterations of about an hour in all; top 119 after 12 iterations, stalled and stopped | runs/slice-full-route, runs/route-congestion |
 | slice cells (estimate) | 22,000 | 25,486 synthesized, 27,660 at global route, at REQ_DEPTH 8 (28,931 synthesized at 16) | runs/slice-size, runs/slice-full-route |
 | top cells (estimate) | 14,000 | 22,992 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 57a45d0 |
 | macros | 29 | 29 (16 x 256x128, 8 x 256x64, 5 x 64x64) | top synthesis, 62390d2 |
@@ -55,6 +55,7 @@ Every open item is a row in `signoff/pending` with its figure. Of the project's 
 Open, each with its figure in `signoff/pending` or above:
 
 * the top's setup on the device snoop staging, which needs the staging placed in the hub (runs/route-congestion);
+* the trunk branches' non-default rule, whose double width (64 nm) is not a width that M6 and M7 allow, which left the top's detailed route stalled at 119 violations;
 * a repair stage on the routed database, for the slice's last endpoint and its scan-enable slew: this OpenROAD build's resizer stops with RSZ-0074 or crashes in the global router's callback on a routed database (runs/slice-full-route);
 * buffer banks 0 and 3 of the top arrive about 40 ps late after global route, behind the first hop from the gate cluster (runs/clock-chains);
 * the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um, and the wider trunk strips, which make the L 721.9 x 545.4 um against about 660 x 530 um;
