@@ -53,3 +53,5 @@ violations after iteration 12   (stopped)         119, then stalled and stopped
 The top's placement took 37 minutes, against 11 to 16 before, most of it in the routability mode's global routes, and its global route stage 18 minutes in overflow iterations before it reached none.
 
 Timing at the top did not follow. After the tree the top reads -76.6 ps at SS and -177.2 ps at global route (TNS -9,788.8 ps), on paths from the device snoop staging into the lsnp port register. Placement puts each slice's staging entries toward its slice, up to 300 um out along the strips, while the merge onto lsnp and its port register sit in the hub. A placement region that held the staging in the hub stopped global placement with GPL-0304: the placer counted every fixed instance of the die against the region's free area and set its density to zero. Placing the staging registers as fixed cells in the hub before global placement is the next attempt.
+
+``runs/top-place-strips.png`` is the top's placement of this run, with the wider strips.
