@@ -207,6 +207,24 @@ proc leaf_nets {tap} {
   return $leaves
 }
 
+# the leaf net whose driver stands nearest a pin, as its distance in um, the net and the driver
+proc nearest_leaf_of {pin leaves} {
+  lassign [micron_point $pin] x y
+  set best {}
+  foreach net $leaves {
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        lassign [micron_point $iterm] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $net [$iterm getInst]]
+        }
+      }
+    }
+  }
+  return $best
+}
+
 # a clock pin joins the leaf net whose driver stands nearest
 proc hang_on_leaf {pins tap} {
   set leaves [leaf_nets $tap]
@@ -214,19 +232,7 @@ proc hang_on_leaf {pins tap} {
     error "clock: no leaf nets below [$tap getName]"
   }
   foreach pin $pins {
-    lassign [micron_point $pin] x y
-    set best {}
-    foreach net $leaves {
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-          lassign [micron_point $iterm] leaf_x leaf_y
-          set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
-          }
-        }
-      }
-    }
+    set best [nearest_leaf_of $pin $leaves]
     $pin disconnect
     $pin connect [lindex $best 1]
     puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
@@ -525,23 +531,11 @@ dict for {key chain} $chains {
 set link_leaves [leaf_nets $link_net]
 set memory_index 0
 foreach iterm $link_memory_pins {
-  lassign [micron_point $iterm] x y
-  set best {}
-  foreach net $link_leaves {
-    foreach output [$net getITerms] {
-      if {[$output getIoType] eq "OUTPUT"} {
-        lassign [micron_point $output] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance [$output getInst]]
-        }
-      }
-    }
-  }
+  set best [nearest_leaf_of $iterm $link_leaves]
   if {$best eq ""} {
     error "clock: no link_clk leaf for [[$iterm getInst] getName]"
   }
-  set leaf_driver [lindex $best 1]
+  set leaf_driver [lindex $best 2]
   set driver [new_buffer clock_link_memory_$memory_index $clock_tap_driver {*}[micron_point [$leaf_driver findITerm Y]]]
   [$driver findITerm A] connect [[$leaf_driver findITerm A] getNet]
   set net [new_net clock_link_memory_net_$memory_index]
