@@ -52,6 +52,6 @@ violations after iteration 12   (stopped)         119, then stalled and stopped
 
 The top's placement took 37 minutes, against 11 to 16 before, most of it in the routability mode's global routes, and its global route stage 18 minutes in overflow iterations before it reached none.
 
-Timing at the top did not follow. After the tree the top reads -76.6 ps at SS and -177.2 ps at global route (TNS -9,788.8 ps), on paths from the device snoop staging into the lsnp port register. Placement puts each slice's staging entries toward its slice, up to 300 um out along the strips, while the merge onto lsnp and its port register sit in the hub. A placement region that held the staging in the hub stopped global placement with GPL-0304: the placer counted every fixed instance of the die against the region's free area and set its density to zero. Placing the staging registers as fixed cells in the hub before global placement is the next attempt.
+Timing at the top did not follow. After the tree the top reads -76.6 ps at SS and -177.2 ps at global route (TNS -9,788.8 ps), on paths from the device snoop staging into the lsnp port register. Placement puts each slice's staging entries toward its slice, up to 300 um out along the strips, while the merge onto lsnp and its port register sit in the hub. A placement region that held the staging in the hub stopped global placement with GPL-0304: the placer counted every fixed instance of the die against the region's free area and set its density to zero. A second attempt fixed the 752 staging registers in the hub, below the register files, before global placement (a scratch copy of the floorplan script, not in the flow). Placement then read -4.6 ps and the tree stage -87.8 ps at SS (TNS -4,143.7 ps), now on the far slice's device snoop outputs into the staging (``u_slice3`` to ``u_device_snoop.g_staging[3]``). The channel crosses about 450 um in one cycle whichever end the staging stands at, so it needs a register stage of its own on the way, with staging credits that cover the added cycle. That is an RTL change, with this run as its reason, and has not been made.
 
 ``runs/top-place-strips.png`` is the top's placement of this run, with the wider strips.

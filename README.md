@@ -54,7 +54,7 @@ Every open item is a row in `signoff/pending` with its figure. Of the project's 
 
 Open, each with its figure in `signoff/pending` or above:
 
-* the top's setup on the device snoop staging, which needs the staging placed in the hub (runs/route-congestion);
+* the top's setup on the device snoop channel, which crosses about 450 um in one cycle: with the staging out along the strips it misses by 76.6 ps after the tree, with the staging fixed in the hub by 87.8 ps on the far slice's outputs instead, so the channel needs a register stage and credits for it, an RTL change not yet made (runs/route-congestion);
 * the trunk branches' non-default rule, whose double width (64 nm) is not a width that M6 and M7 allow, which left the top's detailed route stalled at 119 violations;
 * a repair stage on the routed database, for the slice's last endpoint and its scan-enable slew: this OpenROAD build's resizer stops with RSZ-0074 or crashes in the global router's callback on a routed database (runs/slice-full-route);
 * buffer banks 0 and 3 of the top arrive about 40 ps late after global route, behind the first hop from the gate cluster (runs/clock-chains);
