@@ -33,6 +33,8 @@ with the response backlog check                 26 of 30   18 of 20
 
 The backpressure run releases a backlog of 48 published responses and requires them on 48 consecutive link_clk cycles, because a published message's first beat is driven as soon as the egress output register is free. This catches a stuck term in the egress output queue's room check. The mutant run takes about 18 minutes on four cores.
 
+The backpressure run also holds lsnp_ready low while every slice posts Writebacks for three parked dirty lines, then raises it and requires all 24 pulls and an idle engine. This is the check on the device snoop staging, which has two entries and no overflow check of its own. On a copy of the design with three device snoop credits per slice the run failed with 17 pulls and seven slots stuck in FILL, and it passes on the design. None of the other runs ever filled a staging.
+
 The survivors change nothing that the interface manual specifies:
 
 * a stuck bit 4 of a crossbar snoop credit count, which never exceeds REQ_DEPTH (8),
@@ -40,3 +42,9 @@ The survivors change nothing that the interface manual specifies:
 * the data buffer's gate enable and one slice gate's test enable held at 1, which cost only power,
 * a new-head flag raised when the snoop queue empties, which the hold does not read in the following cycle,
 * the valid bit of one parked-order entry ignored in its match, which changes nothing because a removed slot is always in the order.
+
+Known weaknesses
+----------------
+
+* The aging check in the bank stream run waits at most 4 cycles for a local head at AGE_MAX 255 against its own guard of more than 2, and part of that wait comes from a Writeback waiting for a device snoop credit. With three credits per slice the guard trips, which is a failure of the stimulus rather than a detection. The run should hold the local head much longer.
+* After the staging check fails, the rest of the backpressure run runs into settle time-outs and the watchdog, so a failure there takes minutes.

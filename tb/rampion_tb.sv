@@ -1532,6 +1532,32 @@ module rampion_tb;
       host_done.delete();
     end
 
+    // lsnp held low while every slice sends three pulls
+    // only two pulls fit in the lsnp output stage, so most slices must stop at their credits, and a
+    // pull lost in the top leaves its slot in FILL
+    begin
+      line_t pulled [$];
+      int pulls = model.n_pull;
+      for (int k = 0; k < SLICES; k++)
+        for (int i = 0; i < 3; i++) begin
+          int way;
+          line_t line = place(k, way);
+          make_line_state(line, way, ST_E, 1);
+          pulled.push_back(line);
+        end
+      settle("all-slice lsnp hold setup");
+      lsnp_mode = READY_OFF;
+      foreach (pulled[i])
+        post_async(dev.writeback(pulled[i]));
+      wait_posted();
+      core_cycles(150);
+      check(lsnp_valid === 1'b1, "no device snoop waiting while lsnp_ready was held low for every slice");
+      lsnp_mode = READY_ON;
+      wait_idle("all-slice lsnp hold");
+      check(model.n_pull - pulls == 3 * SLICES, $sformatf("%0d pulls after lsnp was held low for every slice, not %0d", model.n_pull - pulls, 3 * SLICES));
+      host_done.delete();
+    end
+
     // requests to a sleeping slice in each cycle of its wake-up
     for (int gap = 0; gap < 8; gap++) begin
       int way;

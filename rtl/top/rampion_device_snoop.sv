@@ -23,14 +23,33 @@ module rampion_device_snoop (
   logic [2:0] pick_slice;
   logic [45:0] pick_entry;
   logic port_ready;
+  logic [7:0] channel_valid;
+  logic [7:0][45:0] channel_data;
+
+  // one register stage on each slice's channel, because the farthest slice's channel runs about
+  // 550 um of wire to lsnp. the staging still holds every entry that a slice's credits allow, so
+  // the stage needs no flow control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      channel_valid <= '0;
+    end else begin
+      channel_valid <= dsnp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      channel_data[i] <= {dsnp_op[i], dsnp_slot[i], dsnp_addr[i]};
+    end
+  end
 
   // staging, DSNP_CREDITS entries per slice
   for (genvar i = 0; i < 8; i++) begin : g_staging
     staging_queue #(.WIDTH(46)) u_staging (
       .clk(clk),
       .rst_n(rst_n),
-      .push(dsnp_valid[i]),
-      .push_data({dsnp_op[i], dsnp_slot[i], dsnp_addr[i]}),
+      .push(channel_valid[i]),
+      .push_data(channel_data[i]),
       .pop(grant[i] & pick),
       .head_valid(head_valid[i]),
       .head_data(head[i]),
