@@ -61,7 +61,7 @@ module rampion_control (
   logic config_load;
   logic config_change;
   logic config_changed;
-  logic [1:0] config_recent;
+  logic [2:0] config_recent;
   logic [5:0] cfg_free_min;
   logic [7:0] cfg_age_max;
   logic [7:0] drop_pulse;
@@ -225,7 +225,7 @@ module rampion_control (
       config_recent <= '0;
     end else begin
       config_changed <= config_change;
-      config_recent <= {config_recent[0], config_changed};
+      config_recent <= {config_recent[1:0], config_changed};
       if (config_load) begin
         gate_open <= config_core[14];
         cfg_free_min <= config_core[13:8];
@@ -235,26 +235,28 @@ module rampion_control (
   end
 
   // slice copies
-  // each slice reads a copy of its own, loaded with the core copy, so that it can stand next to
-  // the slice: one register could not reach both far slices in a cycle. keep stops synthesis from
-  // merging the equal registers again. each copy takes its slice's reset, which releases in the
-  // same cycle as the hub's, so that no reset net runs from the hub to the far slices
+  // each slice reads a copy of its own, which follows the core copy one cycle later, so that it
+  // can stand next to the slice with no logic on the way: one register could not reach both far
+  // slices in a cycle, and the load enable could not reach all eight copies in one (-26.3 ps after
+  // the tree). keep stops synthesis from merging the equal registers again. each copy takes its
+  // slice's reset, which releases in the same cycle as the hub's, so that no reset net runs from
+  // the hub to the far slices
   for (genvar i = 0; i < 8; i++) begin : g_slice_config
     (* keep *) always_ff @(posedge core_clk) begin
       if (!slice_rst_n[i]) begin
         slice_free_min[i] <= 6'd4;
         slice_age_max[i] <= 8'd16;
-      end else if (config_load) begin
-        slice_free_min[i] <= config_core[13:8];
-        slice_age_max[i] <= config_core[7:0];
+      end else begin
+        slice_free_min[i] <= cfg_free_min;
+        slice_age_max[i] <= cfg_age_max;
       end
     end
   end
 
   // a new value wakes every slice, which may then have to start a drain
-  // the wake is registered and lasts three cycles after the edge that loads the value. with the
-  // clock control's extra cycle it spans the slice's first edge, the edge at which busy rises and
-  // the two edges that busy takes to reach its gate
+  // the wake is registered and lasts four cycles after the edge that loads the core copy. with the
+  // clock control's extra cycle it spans the edge that loads the slice copies, the slice's first
+  // edge, the edge at which busy rises and the two edges that busy takes to reach its gate
   assign config_wake = config_changed | (|config_recent);
 
   // dropped requests and bank clear status
