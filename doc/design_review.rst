@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan carries its fix. A second reading of the plan and the requirements gave the cases R1 to R6, which nothing had run. The protocol models found M1 to M5. The last column names the test or run that covers the finding, and says where that is not yet in place.
+The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan carries its fix. A second reading of the plan and the requirements gave the cases R1 to R6, which nothing had run. The protocol models found M1 to M5. The top's layout runs found T1 and T2, whose fixes changed the plan after the RTL freeze, and the review of T1's fix, given only the requirements and the changed plan, found C1 to C4. The last column names the test or run that covers the finding, and says where that is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,34 @@ The plan was reviewed before design work began by reviewers who had no part in i
      - high
      - A core reset flushes the egress FIFO by a handshake across the crossing: the message whose first beat is on hrsp completes and frees no slot, and every other message is dropped. The host takes such a writeback before it answers a fetch of its line.
      - message model (assumes the flush); bench run reset_core
+
+   * - T1
+     - The device snoop channel from S3 missed setup at SS by 177.2 ps at the top's global route with the staging beside the slices (staging to lsnp), and by 87.8 ps after the tree with the staging fixed in the hub (S3 to staging). The channel runs about 550 um of wire in one cycle either way.
+     - high
+     - One register stage in the top on each slice's channel, ahead of the staging. It needs no flow control, since an entry in it holds one of the slice's two credits. A slice's device snoop credit loop grows from eight to nine cycles.
+     - bench, every run; the top's timing after the tree (runs/top-pipeline)
+   * - T2
+     - The slices' configuration copies missed setup at SS by 26.3 ps after the top's tree, on the load enable from the core copy's compare, which fans out to the 112 copy bits beside all eight slices.
+     - medium
+     - Each slice copy follows the core copy one cycle later with no enable. The configuration wake lasts four cycles instead of three, to span the later load.
+     - bench, every run; the top's timing after the tree (runs/top-pipeline)
+   * - C1
+     - T1's fix does not show that the new register recovers the miss: placed beside the staging, the slice-to-register path is the wire that missed.
+     - medium
+     - Judged on the placed and routed top, where the placer puts each register between its slice and the staging and the hub's clock taps reach it in any region.
+     - the top's timing after the tree (runs/top-pipeline)
+   * - C2
+     - The plan's channel budget has 550 um of wire fit in about 317 ps at SS with 90 ps to spare, which the measured miss refutes. The same 500 ps port budget covers the other channels of S3 and S7.
+     - medium
+     - Not re-derived. Every channel is timed flat on the routed top (flat timing, both netlists and each copy's parasitics).
+     - flat timing on the routed top, not yet run on this design
+   * - C3
+     - The plan put the far slices about 450 um from lsnp, but S3's pins lie about 550 um of wire from them.
+     - low
+     - The plan gives 550 um for S3.
+     - none needed
+   * - C4
+     - The staging has two entries and no overflow check, so a credit count above two would overwrite an entry without notice.
+     - low
+     - The testbench fails when the slices' credit count exceeds the staging's depth.
+     - bench run backpressure, with lsnp held low for every slice (its failing run on three credits is described in the verification notes)

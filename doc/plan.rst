@@ -32,7 +32,7 @@ snoop ingress       top            link_clk, core_clk     pin register, credit r
 request crossbar    top            core_clk               skid buffer on lreq, per-slice credit counters for both queues, registered snoop and local channels to each slice, snoop ordering hold
 set slice           rampion_slice  slice_gclk[i]          snoop and local queues of REQ_DEPTH entries, arbiter, slot and lock table, two 256x128 line-state banks, four-way compare, next-state logic, output registers, busy flag
 dirty data buffer   top            buf_gclk               eight 256x64 banks, writes from lwb, whole-line reads
-device snoop        top            core_clk               per-slice staging, merge onto lsnp, completion events to the slices
+device snoop        top            core_clk               per-slice channel register and staging, merge onto lsnp, completion events to the slices
 response egress     top            core_clk, link_clk     per-slice staging, message arbiter, buffer read register, 384-bit line register for beats 1 to 3, beat formatter, two-clock FIFO of three 64x64 register files (160 of 192 bits used), accepted-message count back to core_clk
 control             top            apb_clk, core_clk      APB3 slave and registers, handshake synchronizers into core_clk, quasi-static configuration to the slices
 clock control       top            core_clk               nine regional gates and their enable registers
@@ -88,7 +88,7 @@ scan_in          in    4     scan chain inputs
 scan_out         out   4     scan chain outputs
 ================ ===== ===== ====================================================================
 
-After a reset the crossbar holds no queue credits. A slice returns REQ_DEPTH snoop credits and REQ_DEPTH local credits, one per cycle on each channel, once it has cleared its banks, and one credit for each queue entry freed after that. The slice starts with two response credits and two device snoop credits, the depth of the top's staging for it. Events have no credits: a slot has at most one lwb answer and one finished message outstanding, and the slice keeps a pending flag for each.
+After a reset the crossbar holds no queue credits. A slice returns REQ_DEPTH snoop credits and REQ_DEPTH local credits, one per cycle on each channel, once it has cleared its banks, and one credit for each queue entry freed after that. The slice starts with two response credits and two device snoop credits, the depth of the top's staging for it. The device snoop channel has one more register in the top, between the slice's output register and the staging, because the channel from the farthest slice (S3) runs about 550 um of wire to the lsnp pins and did not fit one cycle on either side of the staging. That register needs no flow control, since an entry in it already holds one of the slice's credits. It adds one cycle to a device snoop's way to lsnp and to the slice's device snoop credit loop, so one slice sends at most two device snoops in nine cycles (two in eight before). lsnp itself takes one a cycle, which device snoops from five or more slices can fill. Events have no credits: a slot has at most one lwb answer and one finished message outstanding, and the slice keeps a pending flag for each.
 
 Slice pipeline
 --------------
@@ -214,7 +214,7 @@ Each gate's enable comes from its own register, a flop on the free core_clk in t
 
 * the slice's busy flag, registered once beside the gate, so that the wire from the far slice around the bend of the L meets no logic,
 * every channel from the top toward slice i (request valids, credit returns and completion events), taken from its next-valid, so that a channel register loaded at edge t opens the gate for edges t+1 to t+3,
-* a configuration wake, high for three cycles after the core copy of CTRL, FREE_MIN or AGE_MAX changes,
+* a configuration wake, high for four cycles after the core copy of CTRL, FREE_MIN or AGE_MAX changes (the slices' own copies follow one cycle after the core copy),
 * CTRL.GATE_OPEN.
 
 A slice raises busy at the edge that captures any channel input (a configuration change raises it one edge after capture, and only when a drain is due), holds it while any queue, stage, pending event, slot in FILL or DSNP, output register, credit return or bank clear is active and for one cycle after, and resets busy to 1. A slice that raises busy at edge k is clocked from edge k+3 by its busy term, and the channel terms cover the edges before. The gate stays open two edges after busy falls. The enable, busy and channel registers of the cluster take their reset from the reset pipeline's stage register, one cycle ahead of the hub and the slices.
