@@ -32,11 +32,13 @@ set clock_branch_return_offset 1.2
 # end buffers stand this far outside the slice edge that carries the clk pin
 set clock_branch_end_offset 1.0
 
-# double width and spacing on the branches, whose hops run on M6 along the long leg and on M7 up
-# the short one; each leg is timed as wire of its layer with the resistance divided by the width
+# double spacing on the branches, whose hops run on M6 along the long leg and on M7 up the short
+# one. the width stays at the minimum, because M6 and M7 allow only 32, 160, 288, 416 and 544 nm and
+# the router could not finish a 64 nm branch; each leg is timed as wire of its layer with the
+# resistance divided by the width factor
 set clock_branch_layers {long M6 short M7}
-set clock_branch_width 2
-set clock_branch_ndr_width {M1:M5 *1 M6:M7 *2}
+set clock_branch_width 1
+set clock_branch_ndr_width {M1:M7 *1}
 set clock_branch_ndr_spacing {M1:M5 *1 M6:M7 *2}
 
 # the tree builder, for the hub's registers, link_clk and apb_clk

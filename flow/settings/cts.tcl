@@ -5,10 +5,10 @@ set cts_cluster_size 20
 set cts_cluster_diameter 30
 set cts_bank_driver BUFx8_ASAP7_75t_L
 
-# the top's flat hold reads a block's registers 4 to 6 ps worse than the block alone, so the slice
-# keeps 10 ps of hold in hand; the top repairs to 5 ps
-set repair_hold_margin {rampion_slice 0.010 rampion 0.005}
-set repair_setup_margin_cts 0.0
+# in ps, the kit's time unit. the top's flat hold reads a block's registers 4 to 6 ps worse than the
+# block alone, so the slice keeps 10 ps of hold in hand; the top repairs to 5 ps
+set repair_hold_margin {rampion_slice 10 rampion 5}
+set repair_setup_margin_cts 0
 
 # hold buffers may fill the rows further than setup repair
 set repair_hold_max_utilization 75
