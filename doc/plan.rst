@@ -156,7 +156,7 @@ The L covers 721.9 x 120.0 + 151.3 x 425.4 = 151,020 um2. The eight slices take 
 
 Slices in the long leg are placed R0, with their pins on the top edge facing the strip and nearer the hub. Slices in the short leg are placed R180, so that their pins are on the bottom edge and nearer the strip. Every slice's pins face both the hub and its trunk strip.
 
-In the hub, the eight buffer banks stand in two rows of four near the inside corner, with the line register and the beat formatter between them and the link pins. The five register files stand at the corner beside the link pins. The crossbar and the local port logic sit along the bottom of the hub above the local pins.
+In the hub, the eight buffer banks stand in two rows of four near the inside corner, with the line register and the beat formatter between them and the link pins. The five register files stand at the corner beside the link pins. The crossbar and the local port logic sit along the bottom of the hub above the local pins. The device snoop stagings of all eight slices are fixed together at the bottom of the hub under the register files, beside their merge onto lsnp. Where a slice's pins lie 300 um or more from its staging (S1, S2, S3, S6 and S7), the slice's device snoop channel register is fixed halfway along the wire between them, in the slice's strip beyond the clock lanes (the long leg's at y = 106.5 to 118.0 um, the short leg's at x = 142.5 to 149.3 um). The near slices' channel registers are left to the placer, because a cluster for S0 beside the gate root overflowed M6 where the branches leave it. Left to the placer, each staging and its channel register stood together halfway out along the strip, so the merge spanned about 270 um (run top-pipeline).
 
 =================================== ====================================
 pins                                edge
@@ -190,7 +190,7 @@ link_clk    1000 ps   host link layer   asynchronous
 apb_clk     10 ns     control           asynchronous
 =========== ========= ================= ==========================
 
-core_clk enters at the inside corner. A root buffer there feeds a cluster of the nine regional gates and the hub's own tree. Each slice gate drives a dedicated branch, on M6 and M7 with double width and spacing, along the strip of its leg to the slice's clock pin. The eight branches are matched in wire length and buffer count, the near ones by detour, so that they stay matched at both corners. Hub sinks are delayed to the same arrival.
+core_clk enters at the inside corner. A root buffer there feeds a cluster of the nine regional gates and the hub's own tree. Each slice gate drives a dedicated branch, on M6 and M7 with double spacing, along the strip of its leg to the slice's clock pin. The eight branches are matched in wire length and buffer count, the near ones by detour, so that they stay matched at both corners. Hub sinks are delayed to the same arrival.
 
 =========================================== ==============
 segment at SS                               budget (ps)
@@ -203,7 +203,7 @@ slice tree, pin to sinks                    200
 total                                       535
 =========================================== ==============
 
-As built, the hub's registers hang on ten regional taps of 80 um, each behind a delay chain of its own from the root, and each of the 13 memory clock pins has its own chain, so that the memories are clocked with the registers and not on a macro tree. The slice's tree is the tree builder's, with its two banks hung on the leaf nearest their clock pins. The router holds the clock layer range (M6 and M7 at the top) only on clock nets above the leaves, so the branches and trunk nets stay there while leaf nets route on M2 to M7. The delay chains run in repeated hops of at most 60 um, with their delay buffers grouped at the end of each hop and joined by short signal nets on the lower layers, so that a chain's delay does not follow its wire (run clock-chains). The branches' rule of double width (64 nm) is not a width that M6 and M7 allow (32, 160, 288, 416 and 544 nm in their width tables), and the top's detailed route stalled on it, so the rule must change to an allowed width or to double spacing alone.
+As built, the hub's registers hang on ten regional taps of 80 um, each behind a delay chain of its own from the root, and each of the 13 memory clock pins has its own chain, so that the memories are clocked with the registers and not on a macro tree. The slice's tree is the tree builder's, with its two banks hung on the leaf nearest their clock pins. The router holds the clock layer range (M6 and M7 at the top) only on clock nets above the leaves, so the branches and trunk nets stay there while leaf nets route on M2 to M7. The delay chains run in repeated hops of at most 60 um, with their delay buffers grouped at the end of each hop and joined by short signal nets on the lower layers, so that a chain's delay does not follow its wire (run clock-chains). The branches' rule keeps the minimum width and doubles the spacing. Double width (64 nm) is not a width that M6 and M7 allow (32, 160, 288, 416 and 544 nm in their width tables), and the top's detailed route stalled on it.
 
 The limit is 595 ps. Every core_clk sink, macros included, is to arrive within 515 to 560 ps at SS without derate, within 45 ps of each other inside one slice, and within 30 ps of the mean at registers on port paths. With the 5% derate the latest arrival is then 1.05 x 560 = 588 ps and the skew 588 - 0.95 x 515 = 99 ps, inside the limits of 595 and 100 ps. link_clk enters beside the link pins and has a local tree of about 150 ps against its limit of 350 ps. apb_clk has no insertion limit.
 

@@ -198,44 +198,52 @@ foreach inst [$block getInsts] {
   lappend root_groups [lreverse $group]
 }
 
-# each enable register, its buffers and its gate go side by side in the rows of the root, top row
-# first, and stay fixed. the placer's regions cannot take a cluster this small (GPL-0304)
-# cells stand apart by the placement padding of both neighbours, which the legality check counts
+# fixed cells go side by side in the rows of a box, from its top or bottom row, and stay fixed, because the
+# placer's regions cannot take clusters this small (GPL-0304). cells stand apart by the placement
+# padding of both neighbours, which the legality check counts, and by spacing sites more
 source $root/flow/settings/place.tcl
-set x0 [micron [expr {$hub_width - $top_regfile_room + $top_hub_halo}]]
-set x1 [micron [expr {$hub_width + $top_gate_root_width}]]
-set y0 [micron [expr {$hub_height - $top_gate_root_height}]]
-set y1 [micron $hub_height]
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
-    lappend rows [list [$box yMin] $row]
+proc place_in_rows {insts x_low x_high y_low y_high spacing from label} {
+  global place_padding site_width
+  set block [ord::get_db_block]
+  set x0 [micron $x_low]
+  set x1 [micron $x_high]
+  set y0 [micron $y_low]
+  set y1 [micron $y_high]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
+      lappend rows [list [$box yMin] $row]
+    }
   }
-}
-set rows [lmap entry [lsort -integer -decreasing -index 0 $rows] {lindex $entry 1}]
-set occupied {}
-foreach row $rows {
-  dict set occupied [[$row getBBox] yMin] {}
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$inst getPlacementStatus] ne "NONE" && [dict exists $occupied [$box yMin]] &&
-      [$box xMax] > $x0 && [$box xMin] < $x1} {
-    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  set order [expr {$from eq "top" ? "-decreasing" : "-increasing"}]
+  set rows [lmap entry [lsort -integer $order -index 0 $rows] {lindex $entry 1}]
+  set occupied {}
+  foreach row $rows {
+    dict set occupied [[$row getBBox] yMin] {}
   }
-}
-set site [expr {round([micron $site_width])}]
-set gap [expr {2 * $place_padding * $site}]
-set row_index 0
-set cursor {}
-set root_cells 0
-foreach group $root_groups {
-  foreach inst $group {
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "NONE" || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    foreach row $rows {
+      set row_low [[$row getBBox] yMin]
+      if {[$box yMin] < [[$row getBBox] yMax] && [$box yMax] > $row_low} {
+        dict lappend occupied $row_low [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set site [expr {round([micron $site_width])}]
+  set gap [expr {(2 * $place_padding + $spacing) * $site}]
+  set row_index 0
+  set cursor {}
+  set placed 0
+  foreach inst $insts {
     set width [[$inst getMaster] getWidth]
     while 1 {
       if {$row_index >= [llength $rows]} {
-        error "gate root: the rows of the root hold only $root_cells cells"
+        error "$label: the box holds only $placed of [llength $insts] cells"
       }
       set row [lindex $rows $row_index]
       set box [$row getBBox]
@@ -249,7 +257,7 @@ foreach group $root_groups {
         continue
       }
 
-      # skip taps and cells already put in this row
+      # skip macros, taps and cells already put in this row
       set blocked 0
       foreach span [dict get $occupied [$box yMin]] {
         lassign $span low high
@@ -267,12 +275,122 @@ foreach group $root_groups {
       $inst setPlacementStatus FIRM
       dict set cursor $row_index [expr {$x + $width + $gap}]
       dict lappend occupied [$box yMin] [list $x [expr {$x + $width}]]
-      incr root_cells
+      incr placed
       break
     }
   }
+  return $placed
 }
+
+# each enable register, its buffers and its gate go side by side in the rows of the root
+set root_cells [place_in_rows [concat {*}$root_groups] [expr {$hub_width - $top_regfile_room + $top_hub_halo}] \
+  [expr {$hub_width + $top_gate_root_width}] [expr {$hub_height - $top_gate_root_height}] $hub_height 0 top "gate root"]
 puts "gate root: [llength $root_groups] gates, $root_cells cells"
+
+# device snoop channel
+# the eight stagings stand together at the bottom of the hub under the register files, beside the
+# merge onto lsnp, and each slice's channel register halfway between the slice's pins and its
+# staging, in the slice's strip beyond the clock lanes, where the path is long enough to need it.
+# left to the placer, each staging and its channel register stood together halfway out, so the
+# merge spanned 270 um (-45.1 ps at placement). a cluster for S0 beside the gate root overflowed M6
+# at global route, where the branches leave the cluster, so the near slices' registers stay free.
+# synthesis names each channel's valid register after the staging's push input
+proc instances_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+proc centre_of {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$sum_x / [llength $insts] / $dbu}] [expr {$sum_y / [llength $insts] / $dbu}]]
+}
+# sites left free beside each register, and the length of strip that holds one slice's channel register
+set staging_spacing 25
+set channel_register_span 40.0
+set channel_fix_distance 300.0
+set staging_top $hub_height
+foreach inst $regfiles {
+  set staging_top [expr {min($staging_top, [[$inst getBBox] yMin] / double($dbu) - $top_hub_halo)}]
+}
+set stagings {}
+foreach index {0 1 2 3 4 5 6 7} {
+  set staging [instances_matching "^u_device_snoop\\.g_staging\\\[$index\\\]\\.u_staging\\.(head|tail)_"]
+  if {[llength $staging] != 2 * 47} {
+    error "device snoop staging $index: [llength $staging] registers, expected 94"
+  }
+  lappend stagings $staging
+}
+set staging_cells [place_in_rows [concat {*}$stagings] [expr {$regfile_left + 1.0}] [expr {$hub_width - 1.0}] \
+  $top_hub_halo $staging_top $staging_spacing bottom "device snoop staging"]
+
+source $root/flow/settings/clock_top.tcl
+set lanes_long [lrange $clock_branch_lanes 0 3]
+set lanes_short [lrange $clock_branch_lanes 4 7]
+set channel_cells 0
+set channels_fixed 0
+foreach slice $slices index {0 1 2 3 4 5 6 7} {
+  set channel [instances_matching "^u_device_snoop\\.g_staging\\\[$index\\\]\\.u_staging\\.push"]
+  foreach inst [instances_matching {^u_device_snoop\.channel_data\[[0-9]+\]}] {
+    regexp {\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> bit
+    if {$bit / 46 == $index} {
+      lappend channel $inst
+    }
+  }
+  if {[llength $channel] != 47} {
+    error "device snoop channel $index: [llength $channel] registers, expected 47"
+  }
+  set pins {}
+  foreach iterm [$slice getITerms] {
+    if {[string match dsnp_* [[$iterm getMTerm] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  set pin_x 0.0
+  set pin_y 0.0
+  foreach iterm $pins {
+    set pin [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu / [llength $pins]}]
+    set pin_y [expr {$pin_y + ([$pin yMin] + [$pin yMax]) / 2.0 / $dbu / [llength $pins]}]
+  }
+  lassign [centre_of [lindex $stagings $index]] staging_x staging_y
+  set distance [expr {abs($pin_x - $staging_x) + abs($pin_y - $staging_y)}]
+  if {$distance < $channel_fix_distance} {
+    puts [format "device snoop channel %d: left to the placer, pins %.1f um from the staging" $index $distance]
+    continue
+  }
+  incr channels_fixed
+  if {$index < 4} {
+    set x [expr {($pin_x + $staging_x) / 2.0}]
+    set x_low [expr {$x - $channel_register_span / 2.0}]
+    set x_high [expr {$x + $channel_register_span / 2.0}]
+    set y_low [expr {[tcl::mathfunc::max {*}$lanes_long] + 2.0}]
+    set y_high [expr {$hub_height - $top_hub_halo}]
+  } else {
+    set y [expr {($pin_y + $staging_y) / 2.0}]
+    set x_low [expr {[tcl::mathfunc::max {*}$lanes_short] + 2.0}]
+    set x_high [expr {$hub_width - $top_hub_halo}]
+    set y_low [expr {$y - $channel_register_span / 2.0}]
+    set y_high [expr {$y + $channel_register_span / 2.0}]
+  }
+  incr channel_cells [place_in_rows $channel $x_low $x_high $y_low $y_high $staging_spacing top \
+    "device snoop channel $index"]
+  puts [format "device snoop channel %d: %d registers around (%.1f, %.1f), pins at (%.1f, %.1f), staging at (%.1f, %.1f)" \
+    $index [llength $channel] {*}[centre_of $channel] $pin_x $pin_y $staging_x $staging_y]
+}
+if {$staging_cells != 8 * 94 || $channel_cells != $channels_fixed * 47} {
+  error "device snoop: $staging_cells staging and $channel_cells channel registers fixed, expected 752 and [expr {$channels_fixed * 47}]"
+}
 
 # size, pins and scan flops
 source $root/flow/summary.tcl

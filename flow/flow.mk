@@ -146,7 +146,8 @@ FLOW_TOP_FINAL_VIEWS_ENV = FLOW_SLICE_LEF=$(FLOW_SLICE_DIR)/rampion_slice.lef \
   FLOW_SLICE_LIB_SS=$(FLOW_SLICE_DIR)/rampion_slice_SS.lib FLOW_SLICE_LIB_FF=$(FLOW_SLICE_DIR)/rampion_slice_FF.lib
 
 FLOW_TOP_FLOORPLAN_IN := $(FLOW_TOP_DIR)/1_synth.v $(FLOW_SLICE_PLACE_VIEWS) $(FLOW_OPENROAD_COMMON) \
-  flow/floorplan_top.tcl flow/pins.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl flow/settings/place.tcl
+  flow/floorplan_top.tcl flow/pins.tcl flow/scan_swap.tcl flow/settings/floorplan.tcl flow/settings/place.tcl \
+  flow/settings/clock_top.tcl
 $(FLOW_TOP_DIR)/2_floorplan.sha256: $(FLOW_TOP_FLOORPLAN_IN) flow-force
 	$(call flow_stamp,$@,$(FLOW_TOP_FLOORPLAN_IN))
 $(FLOW_TOP_DIR)/2_floorplan.odb: $(FLOW_TOP_DIR)/2_floorplan.sha256

@@ -1,0 +1,58 @@
+Top channel registers
+=====================
+
+The top's second pass missed setup at SS by 177.2 ps at global route, on the device snoop channel from S3 to lsnp (run route-congestion). This run added a register stage to that channel, moved the slices' configuration copies off their load enable, and fixed the device snoop registers in place. All three top runs below used the slice's views from its global route of this pass (flow of 07aa640, with the repair margins in ps and the branch rule at minimum width).
+
+Device snoop channel
+--------------------
+
+The channel from S3 runs about 550 um of wire to the lsnp pins. Placed beside the slices, the staging's merge onto lsnp missed. Fixed in the hub, the wire from S3 into it missed by 87.8 ps after the tree. A register stage now sits in the top between each slice's output register and its staging (260a0af). It needs no flow control, because an entry in it holds one of the slice's two credits.
+
+In the first run with the stage (``build/rampion``, uncommitted work tree between 260a0af and 74f5976) the placer put each channel register next to its staging, both about halfway out along the strip:
+
+::
+
+    channel 3    n= 46 mean 326.0 114.0  x 300.6..350.1
+    staging 3    n= 95 mean 253.5 114.6  x 148.6..323.9
+    port         n= 50 mean 128.0 118.1  x 104.5..159.8
+
+That run met timing on the channel, but a placement of the netlist with the configuration change as well (``build/rampion_c``, 74f5976) left staging 3 at x = 311 um and missed by 45.1 ps at placement from its head_valid into lsnp_addr, since the merge then spans every staging. The floorplan now fixes the eight stagings together at the bottom of the hub under the register files, and each channel register halfway between its slice's pins and its staging, in the strip beyond the clock lanes:
+
+::
+
+    device snoop channel 3: 47 registers around (387.6, 117.5), pins at (652.1, 95.5), staging at (128.2, 8.3)
+    device snoop channel 7: 47 registers around (144.6, 246.8), pins at (64.9, 445.1), staging at (128.0, 15.3)
+
+With every channel register fixed (``build/rampion_d``), placement met timing (+3.7 ps) and the tree stage +0.1 ps, but global route did not converge. After 50 extra iterations in 62 minutes it stopped with an overflow of 47 (35 on M6, 10 on M7), and a separate route of the same database found the overflowed tiles at the mouth of the long strip, x = 142 to 186 um and y = 98 to 118 um:
+
+::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    violation type: Horizontal congestion ... capacity:24 usage:25 overflow:1
+        bbox = (164.1600, 110.5800) - (164.7300, 111.1500) on Layer -
+
+That is where the eight branches leave the gate cluster on M6 and M7 with double spacing, and where S0's channel registers had been fixed (x = 155 to 195 um). The first run, with the same trunk and every register free, converged there after 13 extra iterations. The floorplan now fixes only the channel registers of slices whose pins lie at least 300 um from their staging (S1, S2, S3, S6 and S7), and leaves S0's (194 um), S4's (182 um) and S5's (286 um) to the placer (``build/rampion_e``).
+
+Configuration copies
+--------------------
+
+With the device snoop channel met, the first run's worst paths ran from the core copy of the configuration into the slices' copies, through the compare that makes the load enable and its fan-out to 112 copy bits beside all eight slices: -26.3 ps after the tree and -72.4 ps at global route. Each slice copy now follows the core copy one cycle later with no enable (74f5976), and the configuration wake lasts a cycle longer to cover it.
+
+Results
+-------
+
+================================== ================== ================== ==================
+figure                             second pass        build/rampion      build/rampion_d
+================================== ================== ================== ==================
+RTL                                57a45d0            260a0af            74f5976
+device snoop registers             placed freely      placed freely      all fixed
+WNS at placement (SS)              -2.0 ps            -0.1 ps            +3.7 ps
+WNS after the tree (SS)            -76.6 ps           -26.3 ps           +0.1 ps
+hold after the tree (FF)           -2.7 ps            -1.3 ps            -0.7 ps
+WNS at global route (SS)           -177.2 ps          -72.4 ps           not reached
+hold at global route (FF)          +1.3 ps            +6.5 ps            not reached
+global route overflow              0                  0                  47, stopped
+detailed route violations          119, stalled       see below          not reached
+================================== ================== ================== ==================
+
+The rampion_c run was stopped after placement. The first run (``build/rampion``) was routed in detail as a test of the branches' new rule, although its configuration paths miss and its RTL is not the current one. The router went from 11,867 violations after its first iteration to 10 after 14 iterations and 1 after 19, against 13,347 and a stall at 119 with the double-width rule in the second pass.
