@@ -22,7 +22,8 @@ global_route -congestion_report_file $out/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on routed estimates, each round followed by an incremental route
-repair_design -max_utilization $repair_max_utilization -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_design -max_utilization $repair_max_utilization -slew_margin [dict get $repair_slew_margin $level] \
+  -cap_margin $repair_cap_margin
 global_route -start_incremental
 global_connect
 detailed_placement -max_displacement $detail_max_displacement

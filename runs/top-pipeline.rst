@@ -52,7 +52,7 @@ hold after the tree (FF)           -2.7 ps            -1.3 ps            -0.7 ps
 WNS at global route (SS)           -177.2 ps          -72.4 ps           not reached
 hold at global route (FF)          +1.3 ps            +6.5 ps            not reached
 global route overflow              0                  0                  47, stopped
-detailed route violations          119, stalled       see below          not reached
+detailed route violations          119, stalled       0                  not reached
 ================================== ================== ================== ==================
 
-The rampion_c run was stopped after placement. The first run (``build/rampion``) was routed in detail as a test of the branches' new rule, although its configuration paths miss and its RTL is not the current one. The router went from 11,867 violations after its first iteration to 10 after 14 iterations and 1 after 19, against 13,347 and a stall at 119 with the double-width rule in the second pass.
+The rampion_c run was stopped after placement. The first run (``build/rampion``) was routed in detail as a test of the branches' new rule, although its configuration paths miss and its RTL is not the current one. The router went from 11,867 violations after its first iteration to 82 after the eleventh, 4 after the eighteenth and none after 28, in 1 h 45 min at 8 threads, against 13,347 and a stall at 119 with the double-width rule in the second pass.
