@@ -18,7 +18,11 @@ read_sdc $::env(FLOW_SDC)
 free_test_controls
 set_propagated_clock [all_clocks]
 
-global_route -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+# the top's strip mouth, where the branches leave the gate cluster beside the device snoop
+# channels into the hub, kept an overflow of 47 to 69 after 50 rounds that took an hour, so the top
+# stops after 15 rounds and leaves what remains to the detailed router
+set congestion [expr {$level eq "rampion" ? {-congestion_iterations 15 -allow_congestion} : {}}]
+global_route {*}$congestion -congestion_report_file $out/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
 # repair on routed estimates, each round followed by an incremental route
@@ -27,7 +31,7 @@ repair_design -max_utilization $repair_max_utilization -slew_margin [dict get $r
 global_route -start_incremental
 global_connect
 detailed_placement -max_displacement $detail_max_displacement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_design.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin [dict get $grt_setup_margin $level] -max_utilization $repair_max_utilization
@@ -36,7 +40,7 @@ repair_timing -hold -hold_margin [dict get $grt_hold_margin $level] \
 global_route -start_incremental
 global_connect
 detailed_placement -max_displacement $detail_max_displacement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_timing.rpt
+global_route -end_incremental {*}$congestion -congestion_report_file $out/reports/grt_congestion_timing.rpt
 check_placement -verbose
 
 # the kit states no antenna rules, so this reads nothing but is kept as the flow's record

@@ -186,6 +186,54 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 12,410
      - `slice-full-route`_
+   * - slice-signoff
+     - slice
+     - 07aa640
+     - detailed route, extracted (sign-off)
+     - 27,036
+     - +20.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,410
+     - `slice-full-route`_
+   * - top-first-routed
+     - top
+     - uncommitted (RTL 260a0af, flow of 07aa640)
+     - detailed route, final
+     - 186,963 (with fill)
+     - -88.2
+     - -2,496.3
+     - -14.3
+     - 0
+     - 0
+     - 150,338
+     - `top-pipeline`_
+   * - top-fixed-channels
+     - top
+     - uncommitted (RTL 74f5976, all channel registers fixed)
+     - global route, stopped
+     - 42,742
+     - +0.1 (tree)
+     - 0
+     - -0.7
+     - 47
+     -
+     - 150,338
+     - `top-pipeline`_
+   * - top-far-channels
+     - top
+     - 81afd86 (route_global.tcl of the next commit)
+     - global route
+     - 42,734
+     - +0.6 (tree)
+     - 0
+     - +1.7
+     - 107
+     -
+     - 150,338
+     - `top-pipeline`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst
@@ -196,3 +244,4 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
 .. _route-congestion: route-congestion.rst
 .. _slice-full-route: slice-full-route.rst
 .. _clock-chains: clock-chains.rst
+.. _top-pipeline: top-pipeline.rst

@@ -48,3 +48,21 @@ electrical  23 pins over the 320 ps slew limit at SS, worst 357.6 ps, on scan en
 =========== =====================================================================================
 
 Both wait for a repair stage on the routed database, which the router and the resizer of this OpenROAD build do not yet allow (above).
+
+Third route: wider margins
+--------------------------
+
+Since a repair stage on the routed database was not to be had, global route repairs with more in hand (07aa640): 60 ps of setup instead of 40, 15 ps of hold instead of 8, and 30% of slew instead of 15. The tree stage's hold margin, which had been 0.010 ps because it was written in ns, is 10 ps.
+
+============================== ============== ==============
+figure                         second route   third route
+============================== ============== ==============
+setup at global route (SS)     +39.6 ps       +51.7 ps
+hold at global route (FF)      +7.3 ps        +14.7 ps
+violations after iteration 0   11,177         11,390
+setup after extraction (SS)    -4.4 ps        +20.3 ps
+hold after extraction          +2.6 ps (FF)   +11.2 ps (sign-off, every corner)
+pins over the slew limit       23             0
+============================== ============== ==============
+
+The whole sign-off run on it (``signoff run signoff/rampion_slice.toml --record``, 46 minutes) said SIGNOFF PASS with 27 checks passed, power 20.2 mW and a drop of 0.18%, and its figures replaced the second route's in ``runs/signoff.csv``. The slice's scan flush passed on its routed netlist.

@@ -33,6 +33,8 @@ With every channel register fixed (``build/rampion_d``), placement met timing (+
 
 That is where the eight branches leave the gate cluster on M6 and M7 with double spacing, and where S0's channel registers had been fixed (x = 155 to 195 um). The first run, with the same trunk and every register free, converged there after 13 extra iterations. The floorplan now fixes only the channel registers of slices whose pins lie at least 300 um from their staging (S1, S2, S3, S6 and S7), and leaves S0's (194 um), S4's (182 um) and S5's (286 um) to the placer (``build/rampion_e``).
 
+That did not cure it. Placement read +1.2 ps and the tree stage +0.6 ps setup and +1.7 ps hold, but a three-round route of its tree-stage database found the same tiles over (69), so the overflow belongs to the strip's mouth itself, where the long leg's buses, the branches and now the device snoop channels into the hub all pass. The first run had routed there after 13 rounds with the stagings out in the strip. Global route of the top now stops after 15 rounds and leaves the overflow to the detailed router (flow/route_global.tcl). In rampion_e it stopped at 107 (82 on M6, 22 on M7).
+
 Configuration copies
 --------------------
 
@@ -56,3 +58,37 @@ detailed route violations          119, stalled       0                  not rea
 ================================== ================== ================== ==================
 
 The rampion_c run was stopped after placement. The first run (``build/rampion``) was routed in detail as a test of the branches' new rule, although its configuration paths miss and its RTL is not the current one. The router went from 11,867 violations after its first iteration to 82 after the eleventh, 4 after the eighteenth and none after 28, in 1 h 45 min at 8 threads, against 13,347 and a stall at 119 with the double-width rule in the second pass.
+
+Sign-off of the first routed top
+--------------------------------
+
+The first top (``build/rampion``, RTL 260a0af) was finished and run through sign-off's layout groups as a preview, since it was the first top routed without violations (``signoff run signoff/rampion.toml --only placement,grid,structure,lvs,macros,electrical,parasitics,corners,slack,crossings,routing,exceptions,constrained,clocks,sdc,drc,gatesim,power,ir``, not recorded). Its RTL lacks the configuration change, so equiv, rtl, bench, coverage and mutants were left out.
+
+========================== ==============================================================================
+group                      result
+========================== ==============================================================================
+placement, grid, macros    pass
+structure, crossings       pass, with the listed unread inputs and scan_in crossing
+lvs, routing, power        pass
+gatesim                    pass, every bench run on the final netlist
+corners, parasitics        pass
+sdc, constrained,          pass
+exceptions
+slack                      setup -88.2 ps at SS (127 endpoints), the merge of the free-placed stagings onto lsnp; hold -13.9 ps at SS from u_slice4's dsnp outputs into their channel registers, -7.4 ps at FF at buffer bank 5's data pins
+electrical                 16 pins over the 320 ps slew limit at SS, worst 353.0 ps
+clocks                     port registers within limits at every corner; one clock pin at 92.3 ps slew at TT (limit 60), the link reset synchronizer's first stage
+ir                         13.8% on VDD and 12.3% on VSS (limit 2%), worst at the ingress register files and along the top rows of the hub by the inside corner
+========================== ==============================================================================
+
+Flat timing on the same top, with the slice's signed-off netlist and parasitics in every copy (``scripts/flat_timing.tcl`` run by hand for func at SS and FF, since ``make flat-timing`` first runs the whole sign-off of both levels), gave:
+
+::
+
+    setup  to_slice          -164.8                        20
+    hold   from_slice         -48.2                        20
+    FAIL flat timing func_SS: setup: worst slack -164.8 ps; hold: worst slack -48.2 ps
+    FAIL flat timing func_FF: hold: worst slack -15.7 ps
+
+The setup misses are the crossbar's snoop and local request channels into S3 (lreq_addr[1] into u_slice3/lreq_in[1], -164.8 ps), which the hierarchical run sees as -73.1 ps against the slice's input budget. This is review finding C2: the plan's channel budget does not hold for S3, and the snoop and local request channels to the far slices need the same register stage as the device snoop channel. The hold misses run from the slices' outputs into channel registers that the placer put next to the near slices (S0 and S4), where the slice's clock arrives about 20 ps before the hub's.
+
+The picture top-routed.png is drawn from that top's routed DEF, with the same colours as top-route.png (run top-clock).

@@ -2,62 +2,62 @@
 
 Rampion-SRA is the device-side snoop response engine of a coherent-attach storage controller. It keeps a copy of the device cache's tags and line state, answers host snoops from that copy, parks the device's written-back dirty lines in a 16 KiB buffer and forwards them to the host, and passes snoops to lines that the device holds on to the device cache. It is built in ASAP7 at 1.125 GHz as one top level, `rampion`, and one hardened set slice, `rampion_slice`, placed eight times, with 29 SRAM macros.
 
-![top level after the first detailed route](runs/top-route.png)
+![first top routed without violations (RTL 260a0af)](runs/top-routed.png)
 
 The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, resets, constraints, budgets) and `doc/interface.rst` (ports, registers and the outcome wherever requests meet). `doc/design_review.rst` keeps the review table and `doc/model.rst` the protocol models.
 
 ## Status
 
-The design is not signed off. The slice is routed without violations and a whole sign-off run on it says SIGNOFF OPEN, with 25 checks passed and two open: setup -4.4 ps at SS on one endpoint, and 23 scan-enable pins over the slew limit after routing (runs/slice-full-route, recorded in `runs/signoff.csv`). The top was placed, given its tree and routed globally again from the frozen RTL with wider trunk strips and a rebuilt clock trunk (runs/route-congestion, runs/clock-chains). Its detailed route fell from 13,347 violations to 119 in 12 iterations and then stalled, and was stopped, so the top has no sign-off run on this pass's layout. Of the 119, 21 are M6 Rect Only where the trunk branches' double-width rule (64 nm) meets M6 and M7, whose width table allows only 32, 160, 288, 416 and 544 nm. It misses timing by 177.2 ps at SS at global route, on the device snoop staging, which placement puts out along the strips while its merge onto lsnp sits in the hub.
+The design is not signed off. The slice signs off: its whole run (`signoff run signoff/rampion_slice.toml --record`, layout of 07aa640) says SIGNOFF PASS with 27 checks, recorded in `runs/signoff.csv`. The top has no whole sign-off run on the current RTL yet (see below and `signoff/pending`).
 
-The RTL froze at 98ee463 (runs/rtl-freeze). One change has been made since, with its reason from the top's tree-stage report: each slice's reset copy stands on its own and resets that slice's configuration copy (57a45d0). The bench was changed once since, to drive hsnp after the model call, around a Verilator 5.046 fault that folded a netlist gate to 0 in the gate-level workload (67dbe47).
+Three RTL changes were made after the freeze, each with the run that called for it: each slice's reset copy stands on its own (57a45d0), the device snoop channel has a register stage in the top ahead of each slice's staging (260a0af), and the slices' configuration copies follow the core copy one cycle later with no load enable (74f5976). The last two came from the top's timing (runs/top-pipeline), and their review rows are T1, T2 and C1 to C4 in `doc/design_review.rst`. The bench was changed twice: to drive hsnp after the model call, around a Verilator 5.046 fault (67dbe47), and to hold lsnp low while every slice sends device snoops (260a0af).
+
+The top of the current RTL (74f5976, floorplan of 8b161d6) is placed (+1.2 ps at SS), has its tree (+0.6 ps setup, +1.7 ps hold) and is being routed. Its global route stops with an overflow at the long strip's mouth, where the branches leave the gate cluster beside the device snoop channels into the hub, and is left to the detailed router (runs/top-pipeline). A first top with the device snoop stage but without the configuration change (260a0af) was routed with no violations in detail, which the branches' new rule made possible, and run through sign-off's layout groups as a preview. It passed placement, structure, crossings, lvs, routing, power, gatesim and the timing setup checks, and showed four problems that the current top shares or may share: the crossbar's channels into S3 miss by up to 164.8 ps in flat timing (review finding C2), the static drop reaches 13.8% at the hub's upper right against 2%, one clock pin's slew is 92.3 ps, and 16 pins exceed the slew limit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core_clk / link_clk / apb_clk | 1.125 GHz / 1.0 GHz / 100 MHz | constrained at 888.8 / 1000 / 10000 ps in both levels' SDC | both levels' SDC, 6c0e3ef |
-| slice WNS at SS (5% OCV, scan, uncertainty) | at least -44 ps before routing | +1.8 ps placed, +7.5 ps after the tree, +39.6 ps at global route (repaired with 40 ps in hand), -4.4 ps on the extracted layout (one endpoint) | runs/slice-full-route, 2002aad |
-| top WNS at SS | at least -44 ps before routing | -2.0 ps placed, -76.6 ps after the tree, -177.2 ps at global route (TNS -9,788.8 ps), all but a few paths from the device snoop staging into the lsnp port register; missed | runs/route-congestion, 2002aad |
-| slice clock tree | within 45 ps inside the slice | mean insertion 159.8 ps at SS, skew 22.8 ps, clock slew 40.0 ps at TT, on the extracted layout (sign-off's figures) | runs/slice-full-route |
-| core_clk sinks | 515 to 560 ps at SS without derate | hub 520.7 to 556.4 ps, slice sinks 530.6 to 555.7 ps with the slice's 171 ps, at the tree stage (trunk script's figures); 424 of 4,337 hub sinks outside the window after global route | runs/clock-chains |
-| link_clk insertion | at most 350 ps | 118.0 to 142.5 ps at the tree stage | runs/clock-chains |
-| global route overflow | none | slice 0, top 0 | runs/route-congestion |
-| detailed route | no violations | slice none, in 21 iterations of about an hour in all; top 119 after 12 iterations, stalled and stopped | runs/slice-full-route, runs/route-congestion |
-| slice cells (estimate) | 22,000 | 25,486 synthesized, 27,660 at global route, at REQ_DEPTH 8 (28,931 synthesized at 16) | runs/slice-size, runs/slice-full-route |
-| top cells (estimate) | 14,000 | 22,992 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 57a45d0 |
+| slice WNS at SS (5% OCV, scan, uncertainty) | 0 | +20.3 ps setup, +11.2 ps hold at FF, on the extracted layout (sign-off) | slice sign-off, 07aa640 |
+| top WNS at SS | 0 | current RTL: +1.2 ps placed, +0.6 ps after the tree; first routed top (260a0af): -88.2 ps on its extracted layout, -164.8 ps in flat timing into S3; missed | runs/top-pipeline |
+| slice clock tree | within 45 ps inside the slice | insertion 160.1 ps at SS, skew 22.9 ps, clock slew 35.0 ps at TT (sign-off's figures) | slice sign-off, 07aa640 |
+| core_clk sinks | 515 to 560 ps at SS without derate | hub 524.8 to 558.5 ps, slice sinks 521.2 to 544.8 ps with the slice's 171 ps, at the tree stage of the current top (trunk script's figures); not measured on a routed top of the current RTL | runs/top-pipeline |
+| link_clk insertion | at most 350 ps | 118.7 to 147.6 ps at the tree stage of the current top | runs/top-pipeline |
+| global route overflow | none | slice 0, top 107 after 15 rounds on the current RTL (M6 82, M7 22), left to the detailed router; 0 on the first routed top | runs/top-pipeline |
+| detailed route | no violations | slice none; top of the current RTL not finished; first routed top (260a0af) none after 28 iterations | runs/top-pipeline |
+| slice cells (estimate) | 22,000 | 25,486 synthesized at REQ_DEPTH 8 (28,931 synthesized at 16), 27,036 placed cells on the routed layout | runs/slice-size, slice sign-off |
+| top cells (estimate) | 14,000 | 24,020 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 74f5976 |
 | macros | 29 | 29 (16 x 256x128, 8 x 256x64, 5 x 64x64) | top synthesis, 62390d2 |
-| slice footprint | about 120 x 95 um, 53% | 131.3 x 95.0 um, 54.8% on the routed layout (sign-off's utilization) | runs/slice-full-route |
-| L outline | about 660 x 530 um | 721.9 x 545.4 um with 25 um and 20 um trunk strips; 74.1% used over the L at global route (the flow's figure), not yet measured on a routed top | runs/route-congestion |
-| SLVT share | at most 28% | slice 11.4% on its routed layout and top 7.1% at global route (the flow's figures, with fill and taps counted); 12.1% of the whole design's standard cells without taps and fill on the first pass's final databases | `scripts/cell_share.py`, first pass |
-| snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, 2002aad |
-| snoop_latency | at most 14 core cycles | 10 | bench run latency, 2002aad |
-| dirty_latency | at most 18 core cycles | 12 | bench run latency, 2002aad |
-| bench | every run passes | all 12 runs pass (17 of 17 items) | `.ci/run` on a clean clone, 2002aad |
-| coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 211 and 354 points) | `.ci/run` on a clean clone, 2002aad |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` on a clean clone, 2002aad |
+| slice footprint | about 120 x 95 um, 53% | 131.3 x 95.0 um, 55.2% on the routed layout (sign-off's utilization) | slice sign-off, 07aa640 |
+| L outline | about 660 x 530 um | 721.9 x 545.4 um with 25 um and 20 um trunk strips | runs/route-congestion |
+| SLVT share | at most 28% | slice 12.0% at global route and top 7.5% at placement (the flow's figures, with fill and taps counted); not measured on the routed databases of this pass | `scripts/cell_share.py` |
+| slice power and drop | drop at most 3% per rail | 20.2 mW, 0.18% drop (sign-off) | slice sign-off, 07aa640 |
+| snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, 8b161d6 |
+| snoop_latency | at most 14 core cycles | 10 | bench run latency, 8b161d6 |
+| dirty_latency | at most 18 core cycles | 12 | bench run latency, 8b161d6 |
+| bench | every run passes | all 12 runs pass (17 of 17 items) | `.ci/run` on a clean clone, 8b161d6 |
+| coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 213 and 356 points) | `.ci/run` on a clean clone, 8b161d6 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` on a clean clone, 8b161d6 |
 | protocol models | pass, each under 5 minutes | messages 3.4 M states in 180 s, pipeline 8.7 M states in 252 s | `make model`, 5cd1629 |
 
 ### Sign-off
 
-The slice's whole run (`signoff run signoff/rampion_slice.toml --record`, on the layout of 2002aad) says SIGNOFF OPEN. The top's run is described under Status.
-
 | check | slice |
 |---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass |
-| size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions | pass (power 19.3 mW, drop 0.17%) |
-| slack | open: setup -4.4 ps at SS on 1 of 8,578 endpoints, hold +5.5 ps |
-| electrical | open: 23 pins over the 320 ps slew limit at SS, worst 357.6 ps, on scan enable pins |
+| size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions | pass |
 | antenna, frozen, rebuilt, levels, goals, faults | not applicable (the kit has no antenna rules; nothing is frozen, rebuilt, planted or bounded) |
 
-The top's last sign-off run is the first pass's, on a layout of the RTL before the freeze with an unfinished route (runs/top-clock). Its failures and what has changed since are rows in `signoff/pending`: the unread APB and local-request bits and the scan_in crossings are now listed in the configuration, and the gate-level workload failure came from a Verilator fault that the bench now avoids. None of that has been confirmed by a run on a routed top yet.
+The top has no whole run on the current RTL. The preview of the first routed top is in runs/top-pipeline, and each failure is a row in `signoff/pending`.
 
-Every open item is a row in `signoff/pending` with its figure. Of the project's own scripts: the slice's scan flush passes on its routed netlist (4 chains of 1,038, 1,038, 1,038 and 1,037 flops in 1,294 shift cycles at 10 ns). Flat timing, the clock table, the SLVT share, the four-state run and the top's scan flush need the routed top and were not run on this pass.
+Every open item is a row in `signoff/pending` with its figure. Of the project's own scripts, the slice's scan flush passes on its routed netlist (4 chains of 1,038, 1,038, 1,038 and 1,037 flops in 1,294 shift cycles at 10 ns). On the first routed top (260a0af) the top's scan flush passed (35 chains, 4,956 shift cycles) and so did the four-state run (1,812 samples, none unknown), and flat timing failed as described above. The clock table, the SLVT share and those scripts have not run on a routed top of the current RTL.
 
 Open, each with its figure in `signoff/pending` or above:
 
-* the top's setup on the device snoop channel, which crosses about 450 um in one cycle: with the staging out along the strips it misses by 76.6 ps after the tree, with the staging fixed in the hub by 87.8 ps on the far slice's outputs instead, so the channel needs a register stage and credits for it, an RTL change not yet made (runs/route-congestion);
-* the trunk branches' non-default rule, whose double width (64 nm) is not a width that M6 and M7 allow, which left the top's detailed route stalled at 119 violations;
-* a repair stage on the routed database, for the slice's last endpoint and its scan-enable slew: this OpenROAD build's resizer stops with RSZ-0074 or crashes in the global router's callback on a routed database (runs/slice-full-route);
-* buffer banks 0 and 3 of the top arrive about 40 ps late after global route, behind the first hop from the gate cluster (runs/clock-chains);
+* the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and need a register stage like the device snoop channel's, an RTL change not yet made (review finding C2, runs/top-pipeline);
+* the hub's static drop, 13.8% at the upper right against 2%, whose cause in the grid has not been analysed yet;
+* the overflow at the long strip's mouth, which the current top leaves to the detailed router;
+* hold from the near slices' outputs into their free-placed channel registers (-48.2 ps at SS in flat timing), one clock pin's slew (92.3 ps at TT) and 16 pins over the slew limit, all on the first routed top;
+* a repair stage on the routed database: this OpenROAD build's resizer stops with RSZ-0074 or crashes in the global router's callback on a routed database (runs/slice-full-route), so the flow repairs with margins at global route instead;
 * the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um, and the wider trunk strips, which make the L 721.9 x 545.4 um against about 660 x 530 um;
 * the locked cell limits of both levels (44,000 and 28,000) are twice the requirements' estimates (22,000 and 14,000); the figures above are held to the requirements' estimates.
 
