@@ -54,7 +54,7 @@ Every open item is a row in `signoff/pending` with its figure. Of the project's 
 Open, each with its figure in `signoff/pending` or above:
 
 * the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and need a register stage like the device snoop channel's, an RTL change not yet made (review finding C2, runs/top-pipeline);
-* the hub's static drop, 13.8% at the upper right against 2%, whose cause in the grid has not been analysed yet;
+* the hub's static drop, 13.8% at the upper right against 2%, where the hub's current comes down through an M8 and M7 mesh of 43.2 um and 21.6 um pitch (up to 14.2 mA in one M8 segment); the grid over the hub needs a denser upper mesh;
 * the overflow at the long strip's mouth, which the current top leaves to the detailed router;
 * hold from the near slices' outputs into their free-placed channel registers (-48.2 ps at SS in flat timing), one clock pin's slew (92.3 ps at TT) and 16 pins over the slew limit, all on the first routed top;
 * a repair stage on the routed database: this OpenROAD build's resizer stops with RSZ-0074 or crashes in the global router's callback on a routed database (runs/slice-full-route), so the flow repairs with margins at global route instead;
