@@ -156,8 +156,8 @@ The plan was reviewed before design work began by reviewers who had no part in i
    * - C2
      - The plan's channel budget has 550 um of wire fit in about 317 ps at SS with 90 ps to spare, which the measured miss refutes. The same 500 ps port budget covers the other channels of S3 and S7.
      - medium
-     - Not yet fixed. Flat timing on the first routed top (RTL 260a0af) found the crossbar's snoop and local request channels into S3 missing by up to 164.8 ps at SS, so those channels need a register stage for the far slices as well.
-     - flat timing on the first routed top (runs/top-pipeline); open
+     - Flat timing on the first routed top (RTL 260a0af) found the crossbar's snoop and local request channels into S3 missing by up to 164.8 ps at SS. Both channels now pass one register stage per leg, to be fixed halfway along the strip, which adds one cycle to every slice's snoop and local path.
+     - bench run latency (edges 11 and 13); flat timing on a routed top with the stage, not yet run
    * - C3
      - The plan put the far slices about 450 um from lsnp, but S3's pins lie about 550 um of wire from them.
      - low

@@ -10,7 +10,7 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 The design is not signed off. The slice signs off: its whole run (`signoff run signoff/rampion_slice.toml --record`, layout of 07aa640) says SIGNOFF PASS with 27 checks, recorded in `runs/signoff.csv`. The top has no whole sign-off run on the current RTL yet (see below and `signoff/pending`).
 
-Three RTL changes were made after the freeze, each with the run that called for it: each slice's reset copy stands on its own (57a45d0), the device snoop channel has a register stage in the top ahead of each slice's staging (260a0af), and the slices' configuration copies follow the core copy one cycle later with no load enable (74f5976). The last two came from the top's timing (runs/top-pipeline), and their review rows are T1, T2 and C1 to C4 in `doc/design_review.rst`. The bench was changed twice: to drive hsnp after the model call, around a Verilator 5.046 fault (67dbe47), and to hold lsnp low while every slice sends device snoops (260a0af).
+Four RTL changes were made after the freeze, each with the run that called for it: each slice's reset copy stands on its own (57a45d0), the device snoop channel has a register stage in the top ahead of each slice's staging (260a0af), the slices' configuration copies follow the core copy one cycle later with no load enable (74f5976), and the crossbar's snoop and local request channels pass one register stage per leg (the commit after 8ff7c5f), which makes a snoop response 11 core cycles and the first dirty beat 13. The last three came from the top's timing (runs/top-pipeline), and their review rows are T1, T2 and C1 to C4 in `doc/design_review.rst`. No top has been laid out with the leg stage yet. The bench was changed twice: to drive hsnp after the model call, around a Verilator 5.046 fault (67dbe47), and to hold lsnp low while every slice sends device snoops (260a0af).
 
 The top of the current RTL (74f5976, floorplan of 8b161d6) is placed (+1.2 ps at SS), has its tree (+0.6 ps setup, +1.7 ps hold) and is being routed. Its global route stops with an overflow at the long strip's mouth, where the branches leave the gate cluster beside the device snoop channels into the hub, and is left to the detailed router (runs/top-pipeline). A first top with the device snoop stage but without the configuration change (260a0af) was routed with no violations in detail, which the branches' new rule made possible, and run through sign-off's layout groups as a preview. It passed placement, structure, crossings, lvs, routing, power, gatesim and the timing setup checks, and showed four problems that the current top shares or may share: the crossbar's channels into S3 miss by up to 164.8 ps in flat timing (review finding C2), the static drop reaches 13.8% at the hub's upper right against 2%, one clock pin's slew is 92.3 ps, and 16 pins exceed the slew limit.
 
@@ -32,8 +32,8 @@ The top of the current RTL (74f5976, floorplan of 8b161d6) is placed (+1.2 ps at
 | SLVT share | at most 28% | slice 12.0% at global route and top 7.5% at placement (the flow's figures, with fill and taps counted); not measured on the routed databases of this pass | `scripts/cell_share.py` |
 | slice power and drop | drop at most 3% per rail | 20.2 mW, 0.18% drop (sign-off) | slice sign-off, 07aa640 |
 | snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, 8b161d6 |
-| snoop_latency | at most 14 core cycles | 10 | bench run latency, 8b161d6 |
-| dirty_latency | at most 18 core cycles | 12 | bench run latency, 8b161d6 |
+| snoop_latency | at most 14 core cycles | 11 with the leg stage (10 before) | bench run latency |
+| dirty_latency | at most 18 core cycles | 13 with the leg stage (12 before) | bench run latency |
 | bench | every run passes | all 12 runs pass (17 of 17 items) | `.ci/run` on a clean clone, 8b161d6 |
 | coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 213 and 356 points) | `.ci/run` on a clean clone, 8b161d6 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` on a clean clone, 8b161d6 |
@@ -53,7 +53,7 @@ Every open item is a row in `signoff/pending` with its figure. Of the project's 
 
 Open, each with its figure in `signoff/pending` or above:
 
-* the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and need a register stage like the device snoop channel's, an RTL change not yet made (review finding C2, runs/top-pipeline);
+* the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and now pass one register stage per leg in the RTL, which no routed top has yet been timed with and which the floorplan does not yet fix in place (review finding C2, runs/top-pipeline);
 * the hub's static drop, 13.8% at the upper right against 2%, where the hub's current comes down through an M8 and M7 mesh of 43.2 um and 21.6 um pitch (up to 14.2 mA in one M8 segment); the grid over the hub needs a denser upper mesh;
 * the overflow at the long strip's mouth, which the current top leaves to the detailed router;
 * hold from the near slices' outputs into their free-placed channel registers (-48.2 ps at SS in flat timing), one clock pin's slew (92.3 ps at TT) and 16 pins over the slew limit, all on the first routed top;
