@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan carries its fix. A second reading of the plan and the requirements gave the cases R1 to R6, which nothing had run. The protocol models found M1 to M5. The top's layout runs found T1 and T2, whose fixes changed the plan after the RTL freeze, and the review of T1's fix, given only the requirements and the changed plan, found C1 to C4. The last column names the test or run that covers the finding, and says where that is not yet in place.
+The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan carries its fix. A second reading of the plan and the requirements gave the cases R1 to R6, which nothing had run. The protocol models found M1 to M5. The top's layout runs found T1 and T2, whose fixes changed the plan after the RTL freeze, and the reviews of T1's fix and of the crossbar's leg stage (C2's fix), each given only the requirements and the changed plan, found C1 to C5. The last column names the test or run that covers the finding, and says where that is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +168,8 @@ The plan was reviewed before design work began by reviewers who had no part in i
      - low
      - The testbench fails when the slices' credit count exceeds the staging's depth.
      - bench run backpressure, with lsnp held low for every slice (its failing run on three credits is described in the verification notes)
+   * - C5
+     - The leg stage's valid registers feed the slices and also the gate cluster's wake terms by the inside corner, so a wirelength-driven placer draws them into the hub and the valids run about 550 um to S3 and S7 again, away from their data.
+     - low
+     - Every register of both leg stages, valids and data, is to be fixed halfway along its strip beyond the clock lanes, as the device snoop channel registers are. The floorplan does not do this yet.
+     - flat timing on a routed top with the stage; open
