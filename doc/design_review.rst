@@ -156,7 +156,7 @@ The plan was reviewed before design work began by reviewers who had no part in i
    * - C2
      - The plan's channel budget has 550 um of wire fit in about 317 ps at SS with 90 ps to spare, which the measured miss refutes. The same 500 ps port budget covers the other channels of S3 and S7.
      - medium
-     - Flat timing on the first routed top (RTL 260a0af) found the crossbar's snoop and local request channels into S3 missing by up to 164.8 ps at SS. Both channels now pass one register stage per leg, to be fixed halfway along the strip, which adds one cycle to every slice's snoop and local path.
+     - Flat timing on the first routed top (RTL 260a0af) found the crossbar's snoop and local request channels into S3 missing by up to 164.8 ps at SS. Both channels now pass one register stage per leg, fixed halfway along the strip, which adds one cycle to every slice's snoop and local path.
      - bench run latency (edges 11 and 13); flat timing on a routed top with the stage, not yet run
    * - C3
      - The plan put the far slices about 450 um from lsnp, but S3's pins lie about 550 um of wire from them.
@@ -171,5 +171,5 @@ The plan was reviewed before design work began by reviewers who had no part in i
    * - C5
      - The leg stage's valid registers feed the slices and also the gate cluster's wake terms by the inside corner, so a wirelength-driven placer draws them into the hub and the valids run about 550 um to S3 and S7 again, away from their data.
      - low
-     - Every register of both leg stages, valids and data, is to be fixed halfway along its strip beyond the clock lanes, as the device snoop channel registers are. The floorplan does not do this yet.
+     - The floorplan fixes all 104 registers of each leg stage, valids and data, halfway between the hub's centre and the leg's far slice, in the strip beyond the clock lanes. It has run only to the floorplan stage so far.
      - flat timing on a routed top with the stage; open

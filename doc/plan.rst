@@ -90,7 +90,7 @@ scan_out         out   4     scan chain outputs
 
 After a reset the crossbar holds no queue credits. A slice returns REQ_DEPTH snoop credits and REQ_DEPTH local credits, one per cycle on each channel, once it has cleared its banks, and one credit for each queue entry freed after that. The slice starts with two response credits and two device snoop credits, the depth of the top's staging for it. The device snoop channel has one more register in the top, between the slice's output register and the staging, because the channel from the farthest slice (S3) runs about 550 um of wire to the lsnp pins and did not fit one cycle on either side of the staging. That register needs no flow control, since an entry in it already holds one of the slice's credits. It adds one cycle to a device snoop's way to lsnp and to the slice's device snoop credit loop, so one slice sends at most two device snoops in nine cycles (two in eight before). lsnp itself takes one a cycle, which device snoops from five or more slices can fill. Events have no credits: a slot has at most one lwb answer and one finished message outstanding, and the slice keeps a pending flag for each.
 
-The snoop and local request channels leave the crossbar's registers in the hub on one shared bus, which would reach S3 and S7 over about 550 um of wire. They therefore pass one more register stage on their way to the slice, with one copy per leg (``g_leg[0]`` for S0 to S3, ``g_leg[1]`` for S4 to S7), each to be fixed halfway along its strip. The floorplan script does not fix them yet. A copy holds its four slices' snoop and local valids, which reset with the crossbar, and one copy of each channel's data, which loads every cycle. Every slice goes through its leg's stage, so every slice takes a request exactly one cycle after the crossbar's register loads, whatever its distance. The stage needs no flow control, since a request in it already holds one of the slice's queue credits, and the crossbar's counters still count the slices' queue entries. Each queue's credit loop grows by one cycle, and the bench's workload run still measures one snoop per link_clk cycle and one local request per core_clk cycle. A snoop and a local request for one slice move through the same stage in step, so the ordering hold below is unchanged.
+The snoop and local request channels leave the crossbar's registers in the hub on one shared bus, which would reach S3 and S7 over about 550 um of wire. They therefore pass one more register stage on their way to the slice, with one copy per leg (``g_leg[0]`` for S0 to S3, ``g_leg[1]`` for S4 to S7), each fixed halfway between the hub's centre and the leg's far slice, in the strip beyond the clock lanes (around x = 347 um in the long leg and y = 265 um in the short one). A copy holds its four slices' snoop and local valids, which reset with the crossbar, and one copy of each channel's data, which loads every cycle. Every slice goes through its leg's stage, so every slice takes a request exactly one cycle after the crossbar's register loads, whatever its distance. The stage needs no flow control, since a request in it already holds one of the slice's queue credits, and the crossbar's counters still count the slices' queue entries. Each queue's credit loop grows by one cycle, and the bench's workload run still measures one snoop per link_clk cycle and one local request per core_clk cycle. A snoop and a local request for one slice move through the same stage in step, so the ordering hold below is unchanged.
 
 Slice pipeline
 --------------

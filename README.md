@@ -53,7 +53,7 @@ Every open item is a row in `signoff/pending` with its figure. Of the project's 
 
 Open, each with its figure in `signoff/pending` or above:
 
-* the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and now pass one register stage per leg in the RTL, which no routed top has yet been timed with and which the floorplan does not yet fix in place (review finding C2, runs/top-pipeline);
+* the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and now pass one register stage per leg in the RTL, which the floorplan fixes halfway along each strip but which no placed or routed top has yet been timed with (review finding C2, runs/top-pipeline);
 * the hub's static drop, 13.8% at the upper right against 2%, where the hub's current comes down through an M8 and M7 mesh of 43.2 um and 21.6 um pitch (up to 14.2 mA in one M8 segment); the grid over the hub needs a denser upper mesh;
 * the overflow at the long strip's mouth, which the current top leaves to the detailed router;
 * hold from the near slices' outputs into their free-placed channel registers (-48.2 ps at SS in flat timing), one clock pin's slew (92.3 ps at TT) and 16 pins over the slew limit, all on the first routed top;
