@@ -25,7 +25,7 @@ No top has been placed with the crossbar's leg stage yet. The top of the RTL bef
 | global route overflow | none | slice 0, top 107 after 15 rounds on the top of 74f5976 (M6 82, M7 22), left to the detailed router; 0 on the first routed top | runs/top-pipeline |
 | detailed route | no violations | slice none; top of 74f5976 not finished; first routed top (260a0af) none after 28 iterations | runs/top-pipeline |
 | slice cells (estimate) | 22,000 | 25,486 synthesized at REQ_DEPTH 8 (28,931 synthesized at 16), 27,036 placed cells on the routed layout | runs/slice-size, slice sign-off |
-| top cells (estimate) | 14,000 | 24,020 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 74f5976 |
+| top cells (estimate) | 14,000 | 24,445 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 523f2f2 |
 | macros | 29 | 29 (16 x 256x128, 8 x 256x64, 5 x 64x64) | top synthesis, 62390d2 |
 | slice footprint | about 120 x 95 um, 53% | 131.3 x 95.0 um, 55.2% on the routed layout (sign-off's utilization) | slice sign-off, 07aa640 |
 | L outline | about 660 x 530 um | 721.9 x 545.4 um with 25 um and 20 um trunk strips | runs/route-congestion |
