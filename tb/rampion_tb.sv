@@ -1131,14 +1131,14 @@ module rampion_tb;
     end
     dev.hold_all = 0;
 
-    $display("snoop response: consistent counts %0d to %0d core edges (stated 11)", resp_low, resp_high);
-    $display("first dirty beat: consistent counts %0d to %0d core edges (stated 13)", dirty_low, dirty_high);
+    $display("snoop response: consistent counts %0d to %0d core edges (stated 10)", resp_low, resp_high);
+    $display("first dirty beat: consistent counts %0d to %0d core edges (stated 12)", dirty_low, dirty_high);
     $display("device snoop response after a clean acknowledgment: consistent counts %0d to %0d core edges (stated 9)", dsnp_low, dsnp_high);
     $display("first forward beat after a data answer's beat 1: consistent counts %0d to %0d core edges (stated 11)", dsnp_data_low, dsnp_data_high);
     check(resp_low <= resp_high, "snoop response latency varies between snoops, so the crossings are not as stated");
     check(dirty_low <= dirty_high, "dirty beat latency varies between snoops, so the crossings are not as stated");
-    check(resp_low <= 11 && 11 <= resp_high, "snoop response is not written at edge 11");
-    check(dirty_low <= 13 && 13 <= dirty_high, "first dirty beat is not written at edge 13");
+    check(resp_low <= 10 && 10 <= resp_high, "snoop response is not written at edge 10");
+    check(dirty_low <= 12 && 12 <= dirty_high, "first dirty beat is not written at edge 12");
     check(dsnp_low <= dsnp_high, "clean device snoop latency varies between snoops");
     check(dsnp_data_low <= dsnp_data_high, "dirty device snoop latency varies between snoops");
     check(dsnp_low <= 9 && 9 <= dsnp_high, "response after a clean acknowledgment is not written 9 edges after lwb took it");
