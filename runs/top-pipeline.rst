@@ -92,3 +92,16 @@ Flat timing on the same top, with the slice's signed-off netlist and parasitics 
 The setup misses are the crossbar's snoop and local request channels into S3 (lreq_addr[1] into u_slice3/lreq_in[1], -164.8 ps), which the hierarchical run sees as -73.1 ps against the slice's input budget. This is review finding C2: the plan's channel budget does not hold for S3, and the snoop and local request channels to the far slices need the same register stage as the device snoop channel. The hold misses run from the slices' outputs into channel registers that the placer put next to the near slices (S0 and S4), where the slice's clock arrives about 20 ps before the hub's.
 
 The picture top-routed.png is drawn from that top's routed DEF, with the same colours as top-route.png (run top-clock).
+
+Crossbar leg stage, held back
+-----------------------------
+
+Following the flat timing above, the crossbar's snoop and local request channels were given one register stage per leg (523f2f2): a copy for S0 to S3 and one for S4 to S7, each holding its four slices' valids and one copy of the channels' data, kept apart in synthesis (104 registers a leg), and fixed by the floorplan halfway between the hub's centre and the leg's far slice (5ed7122, run to the floorplan stage only). A review of the changed plan found no fault in credits, ordering, wake, reset, scan or latency, and one placement weakness that the floorplan then addressed. The bench passed 17 of 17 with a snoop response at edge 11 and the first dirty beat at edge 13, and coverage stayed at 100%, but CI's mutant check on the changed RTL caught 25 of 30 (83.3%, at least 85%):
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 776 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+        note: survivor 16 (all): rtl/slice/rampion_slice_lock_match.sv:32: u_slice2.u_local_match.slot_set[94] inverted in 'next_set == slot_set[j]', in the logic of u_slice2.u_snoop_match.next_match
+
+The change was reverted for this landing (7315f31) and comes back with a bench that catches the new survivor. No top was placed with it.
