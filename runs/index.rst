@@ -225,7 +225,7 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
    * - top-far-channels
      - top
      - 81afd86 (route_global.tcl of the next commit)
-     - global route
+     - global route, stopped in hold repair
      - 42,734
      - +0.6 (tree)
      - 0

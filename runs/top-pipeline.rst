@@ -33,7 +33,7 @@ With every channel register fixed (``build/rampion_d``), placement met timing (+
 
 That is where the eight branches leave the gate cluster on M6 and M7 with double spacing, and where S0's channel registers had been fixed (x = 155 to 195 um). The first run, with the same trunk and every register free, converged there after 13 extra iterations. The floorplan now fixes only the channel registers of slices whose pins lie at least 300 um from their staging (S1, S2, S3, S6 and S7), and leaves S0's (194 um), S4's (182 um) and S5's (286 um) to the placer (``build/rampion_e``).
 
-That did not cure it. Placement read +1.2 ps and the tree stage +0.6 ps setup and +1.7 ps hold, but a three-round route of its tree-stage database found the same tiles over (69), so the overflow belongs to the strip's mouth itself, where the long leg's buses, the branches and now the device snoop channels into the hub all pass. The first run had routed there after 13 rounds with the stagings out in the strip. Global route of the top now stops after 15 rounds and leaves the overflow to the detailed router (flow/route_global.tcl). In rampion_e it stopped at 107 (82 on M6, 22 on M7).
+That did not cure it. Placement read +1.2 ps and the tree stage +0.6 ps setup and +1.7 ps hold, but a three-round route of its tree-stage database found the same tiles over (69), so the overflow belongs to the strip's mouth itself, where the long leg's buses, the branches and now the device snoop channels into the hub all pass. The first run had routed there after 13 rounds with the stagings out in the strip. Global route of the top now stops after 15 rounds and leaves the overflow to the detailed router (flow/route_global.tcl). In rampion_e it stopped at 107 (82 on M6, 22 on M7). Repair at global route then took its electrical margin (1,181 slew violations, 1,689 buffers) and its setup margin of 80 ps as far as +28.4 ps (2,789 endpoints under the margin before, 484 after), but its hold repair to 25 ps found 6,176 endpoints under the margin (worst -22.9 ps, u_slice0/evt_done_slot[2]) and had made no step after 45 minutes, so the run was stopped there. The top's hold margin at global route needs to come down again, or its hold repair to be bounded, before the next run; rampion_e has no detailed route.
 
 Configuration copies
 --------------------
