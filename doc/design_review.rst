@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan carries its fix. A second reading of the plan and the requirements gave the cases R1 to R6, which nothing had run. The protocol models found M1 to M5. The top's layout runs found T1 and T2, whose fixes changed the plan after the RTL freeze, and the review of T1's fix, given only the requirements and the changed plan, found C1 to C4. The last column names the test or run that covers the finding, and says where that is not yet in place.
+The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan carries its fix. A second reading of the plan and the requirements gave the cases R1 to R6, which nothing had run. The protocol models found M1 to M5. The top's layout runs found T1 and T2, whose fixes changed the plan after the RTL freeze, and the reviews of T1's fix and of the crossbar's leg stage (C2's fix), each given only the requirements and the changed plan, found C1 to C5. The last column names the test or run that covers the finding, and says where that is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +156,8 @@ The plan was reviewed before design work began by reviewers who had no part in i
    * - C2
      - The plan's channel budget has 550 um of wire fit in about 317 ps at SS with 90 ps to spare, which the measured miss refutes. The same 500 ps port budget covers the other channels of S3 and S7.
      - medium
-     - Not yet fixed. Flat timing on the first routed top (RTL 260a0af) found the crossbar's snoop and local request channels into S3 missing by up to 164.8 ps at SS, so those channels need a register stage for the far slices as well.
-     - flat timing on the first routed top (runs/top-pipeline); open
+     - Flat timing on the first routed top (RTL 260a0af) found the crossbar's snoop and local request channels into S3 missing by up to 164.8 ps at SS. Both channels now pass one register stage per leg, fixed halfway along the strip, which adds one cycle to every slice's snoop and local path.
+     - bench run latency (edges 11 and 13), bench run locks_drains (chained locks); flat timing on a routed top with the stage, not yet run
    * - C3
      - The plan put the far slices about 450 um from lsnp, but S3's pins lie about 550 um of wire from them.
      - low
@@ -168,3 +168,8 @@ The plan was reviewed before design work began by reviewers who had no part in i
      - low
      - The testbench fails when the slices' credit count exceeds the staging's depth.
      - bench run backpressure, with lsnp held low for every slice (its failing run on three credits is described in the verification notes)
+   * - C5
+     - The leg stage's valid registers feed the slices and also the gate cluster's wake terms by the inside corner, so a wirelength-driven placer draws them into the hub and the valids run about 550 um to S3 and S7 again, away from their data.
+     - low
+     - The floorplan fixes all 104 registers of each leg stage, valids and data, halfway between the hub's centre and the leg's far slice, in the strip beyond the clock lanes. It has run only to the floorplan stage so far.
+     - flat timing on a routed top with the stage; open

@@ -237,7 +237,7 @@ Throughput and latency
 
 With snoops and local requests spread over slices and banks, the engine takes one snoop per link_clk cycle and one local request per core_clk cycle, and sends one forwarded line every four link_clk cycles. One slice takes one request per cycle while consecutive requests use different banks.
 
-Latency is counted in core_clk edges from the edge at which the ingress register file samples its read enable (edge 0) to the edge at which the egress register file samples a write. Without contention, a response without data is written at edge 10 and the first beat of a forward at edge 12, with the following beats at edges 13 to 15. The targets are 14 and 18. A device snoop adds the device cache's round trip, which the engine does not bound: a clean acknowledgment's response is written 9 edges after the edge at which lwb takes the answer, and a data answer's forward writes its first beat 11 edges after the edge at which lwb takes beat 1.
+Latency is counted in core_clk edges from the edge at which the ingress register file samples its read enable (edge 0) to the edge at which the egress register file samples a write. Without contention, a response without data is written at edge 11 and the first beat of a forward at edge 13, with the following beats at edges 14 to 16. The targets are 14 and 18. A device snoop adds the device cache's round trip, which the engine does not bound: a clean acknowledgment's response is written 9 edges after the edge at which lwb takes the answer, and a data answer's forward writes its first beat 11 edges after the edge at which lwb takes beat 1.
 
 The two clock crossings are fixed as follows, so that the latency can be measured from the ports.
 

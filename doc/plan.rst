@@ -29,7 +29,7 @@ Units
 unit                level          clock                  contents
 =================== ============== ====================== =====================================================================
 snoop ingress       top            link_clk, core_clk     pin register, credit return, two-clock FIFO of two 64x64 register files holding the whole 96-bit message (96 of 128 bits used), reserved-bit check, split into slice, set and tag
-request crossbar    top            core_clk               skid buffer on lreq, per-slice credit counters for both queues, registered snoop and local channels to each slice, snoop ordering hold
+request crossbar    top            core_clk               skid buffer on lreq, per-slice credit counters for both queues, snoop and local channel registers, one stage on those channels per leg, snoop ordering hold
 set slice           rampion_slice  slice_gclk[i]          snoop and local queues of REQ_DEPTH entries, arbiter, slot and lock table, two 256x128 line-state banks, four-way compare, next-state logic, output registers, busy flag
 dirty data buffer   top            buf_gclk               eight 256x64 banks, writes from lwb, whole-line reads
 device snoop        top            core_clk               per-slice channel register and staging, merge onto lsnp, completion events to the slices
@@ -90,6 +90,8 @@ scan_out         out   4     scan chain outputs
 
 After a reset the crossbar holds no queue credits. A slice returns REQ_DEPTH snoop credits and REQ_DEPTH local credits, one per cycle on each channel, once it has cleared its banks, and one credit for each queue entry freed after that. The slice starts with two response credits and two device snoop credits, the depth of the top's staging for it. The device snoop channel has one more register in the top, between the slice's output register and the staging, because the channel from the farthest slice (S3) runs about 550 um of wire to the lsnp pins and did not fit one cycle on either side of the staging. That register needs no flow control, since an entry in it already holds one of the slice's credits. It adds one cycle to a device snoop's way to lsnp and to the slice's device snoop credit loop, so one slice sends at most two device snoops in nine cycles (two in eight before). lsnp itself takes one a cycle, which device snoops from five or more slices can fill. Events have no credits: a slot has at most one lwb answer and one finished message outstanding, and the slice keeps a pending flag for each.
 
+The snoop and local request channels leave the crossbar's registers in the hub on one shared bus, which would reach S3 and S7 over about 550 um of wire. They therefore pass one more register stage on their way to the slice, with one copy per leg (``g_leg[0]`` for S0 to S3, ``g_leg[1]`` for S4 to S7), each fixed halfway between the hub's centre and the leg's far slice, in the strip beyond the clock lanes (around x = 347 um in the long leg and y = 265 um in the short one). A copy holds its four slices' snoop and local valids, which reset with the crossbar, and one copy of each channel's data, which loads every cycle. Every slice goes through its leg's stage, so every slice takes a request exactly one cycle after the crossbar's register loads, whatever its distance. The stage needs no flow control, since a request in it already holds one of the slice's queue credits, and the crossbar's counters still count the slices' queue entries. Each queue's credit loop grows by one cycle, and the bench's workload run still measures one snoop per link_clk cycle and one local request per core_clk cycle. A snoop and a local request for one slice move through the same stage in step, so the ordering hold below is unchanged.
+
 Slice pipeline
 --------------
 
@@ -120,19 +122,20 @@ edge  step
 ===== ===================================================================
 1     ingress read data registered and split
 2     crossbar output register toward the slice
-3     slice input register (an empty queue passes its entry straight to its head)
-4     S0 grant, the bank samples the address
-5     S1
-6     S2
-7     S3, response register
-8     hub response staging
-9     message arbiter, response beat register, a forward's read request register
-10    egress FIFO write of a response without data; the buffer banks sample a forward's read address
-11    line register, and the first beat register straight from the bank outputs
-12    egress FIFO write of a forward's first beat
+3     the leg's channel stage
+4     slice input register (an empty queue passes its entry straight to its head)
+5     S0 grant, the bank samples the address
+6     S1
+7     S2
+8     S3, response register
+9     hub response staging
+10    message arbiter, response beat register, a forward's read request register
+11    egress FIFO write of a response without data; the buffer banks sample a forward's read address
+12    line register, and the first beat register straight from the bank outputs
+13    egress FIFO write of a forward's first beat
 ===== ===================================================================
 
-This gives 10 cycles against the target of 14 for a snoop response, and 12 against 18 for the first dirty data beat. The spare cycles pay for wire stages that placement may call for.
+This gives 11 cycles against the target of 14 for a snoop response, and 13 against 18 for the first dirty data beat. The leg stage at edge 3 takes one of the spare cycles, and the rest pay for wire stages that placement may still call for.
 
 Floorplan
 ---------
@@ -214,6 +217,7 @@ Each gate's enable comes from its own register, a flop on the free core_clk in t
 
 * the slice's busy flag, registered once beside the gate, so that the wire from the far slice around the bend of the L meets no logic,
 * every channel from the top toward slice i (request valids, credit returns and completion events), taken from its next-valid, so that a channel register loaded at edge t opens the gate for edges t+1 to t+3,
+* for the snoop and local request channels, also the crossbar register's and the leg stage's valids, because the slice takes such a request one edge after the stage loads, so that a crossbar register loaded at edge t opens the gate for edges t+1 to t+4,
 * a configuration wake, high for four cycles after the core copy of CTRL, FREE_MIN or AGE_MAX changes (the slices' own copies follow one cycle after the core copy),
 * CTRL.GATE_OPEN.
 

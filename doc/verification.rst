@@ -29,11 +29,15 @@ bench                                           all        control logic
 =============================================== ========== ==============
 before the response backlog check               25 of 30   18 of 20
 with the response backlog check                 26 of 30   18 of 20
+crossbar leg stage, before the chained locks    25 of 30   18 of 20
+crossbar leg stage, with the chained locks      26 of 30   18 of 20
 =============================================== ========== ==============
 
 The backpressure run releases a backlog of 48 published responses and requires them on 48 consecutive link_clk cycles, because a published message's first beat is driven as soon as the egress output register is free. This catches a stuck term in the egress output queue's room check. The mutant run takes about 18 minutes on four cores.
 
 The backpressure run also holds lsnp_ready low while every slice posts Writebacks for three parked dirty lines, then raises it and requires all 24 pulls and an idle engine. This is the check on the device snoop staging, which has two entries and no overflow check of its own. On a copy of the design with three device snoop credits per slice the run failed with 17 pulls and seven slots stuck in FILL, and it passes on the design. None of the other runs ever filled a staging.
+
+The crossbar's leg stage changed the draw, and one new survivor inverted bit 4 of slot 10's set in slice 2's snoop match. The locks and drains run now also chains locks in every slice. It puts 32 dirty E lines in all 32 slots at once, holds every pull so that each slot keeps its set in FILL, and then queues two host snoops for each slot in slot order, one to another line of the slot's set and one to the slot's own line, before it releases the pulls one at a time. Only the first pair meets an empty queue, so every later snoop reaches the head of its queue behind one that waited, which is the path of the snoop match's next-head compare. Neither snoop may be answered while its slot holds the set, the other line must get RspI without a device snoop, and the model checks the own line's outcome and the order. Each slice runs it on a set pattern and on its complement, so that every slot holds both values of every set bit (288 of 288 in each slice). On a copy of the design with that bit inverted the run failed (slice 2 answered a snoop while slot 10 held its set in FILL), and it passes on the design. It adds about 41 us of simulated time to the run.
 
 The survivors change nothing that the interface manual specifies:
 
@@ -48,3 +52,7 @@ Known weaknesses
 
 * The aging check in the bank stream run waits at most 4 cycles for a local head at AGE_MAX 255 against its own guard of more than 2, and part of that wait comes from a Writeback waiting for a device snoop credit. With three credits per slice the guard trips, which is a failure of the stimulus rather than a detection. The run should hold the local head much longer.
 * After the staging check fails, the rest of the backpressure run runs into settle time-outs and the watchdog, so a failure there takes minutes.
+* The chained locks print how many set bits each slot held in both values, but do not fail when that falls, because the specification leaves slot allocation free. A change to the allocation could quietly cut their reach.
+* Snoops to another line of a locked set get RspI whether or not they overtake the lock, so only the bench's 40-cycle check that they wait catches an overtaking one.
+* With the leg stage, the slot locks run's case with a snoop behind a waiting head probably no longer puts its tracked snoop behind one, which is how the survivor above escaped it. It was left as it is.
+* The control draw's survivors 101 (a snoop queue's new-head flag with its input valid stuck at 1) and 106 (a parked-order entry's valid stuck at 1) have no directed test.

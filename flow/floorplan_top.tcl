@@ -392,6 +392,46 @@ if {$staging_cells != 8 * 94 || $channel_cells != $channels_fixed * 47} {
   error "device snoop: $staging_cells staging and $channel_cells channel registers fixed, expected 752 and [expr {$channels_fixed * 47}]"
 }
 
+# crossbar leg stages
+# each leg's copy of the snoop and local request stage stands halfway between the hub's centre,
+# where the crossbar's registers are placed, and the leg's far slice, in the strip beyond the clock
+# lanes. left free, its valids would follow their wake loads into the gate cluster
+set hub_centre [list [expr {$hub_width / 2.0}] [expr {$hub_height / 2.0}]]
+foreach leg {0 1} far {3 7} {
+  set stage [instances_matching "^u_crossbar\\.g_leg\\\[$leg\\\]\\.stage_"]
+  if {[llength $stage] != 104} {
+    error "crossbar leg $leg: [llength $stage] stage registers, expected 104"
+  }
+  set pins {}
+  foreach iterm [[lindex $slices $far] getITerms] {
+    if {[regexp {^(snp|lreq)_} [[$iterm getMTerm] getName]]} {
+      lappend pins $iterm
+    }
+  }
+  set pin_x 0.0
+  set pin_y 0.0
+  foreach iterm $pins {
+    set pin [$iterm getBBox]
+    set pin_x [expr {$pin_x + ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu / [llength $pins]}]
+    set pin_y [expr {$pin_y + ([$pin yMin] + [$pin yMax]) / 2.0 / $dbu / [llength $pins]}]
+  }
+  lassign $hub_centre hub_x hub_y
+  if {$leg == 0} {
+    set x [expr {($pin_x + $hub_x) / 2.0}]
+    set placed [place_in_rows $stage [expr {$x - $channel_register_span / 2.0}] [expr {$x + $channel_register_span / 2.0}] \
+      [expr {[tcl::mathfunc::max {*}$lanes_long] + 2.0}] [expr {$hub_height - $top_hub_halo}] $staging_spacing top "crossbar leg $leg"]
+  } else {
+    set y [expr {($pin_y + $hub_y) / 2.0}]
+    set placed [place_in_rows $stage [expr {[tcl::mathfunc::max {*}$lanes_short] + 2.0}] [expr {$hub_width - $top_hub_halo}] \
+      [expr {$y - $channel_register_span / 2.0}] [expr {$y + $channel_register_span / 2.0}] $staging_spacing top "crossbar leg $leg"]
+  }
+  if {$placed != 104} {
+    error "crossbar leg $leg: $placed of 104 stage registers fixed"
+  }
+  puts [format "crossbar leg %d: 104 registers around (%.1f, %.1f), far slice's pins at (%.1f, %.1f)" \
+    $leg {*}[centre_of $stage] $pin_x $pin_y]
+}
+
 # size, pins and scan flops
 source $root/flow/summary.tcl
 set die [$block getDieArea]

@@ -104,4 +104,4 @@ Following the flat timing above, the crossbar's snoop and local request channels
         fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
         note: survivor 16 (all): rtl/slice/rampion_slice_lock_match.sv:32: u_slice2.u_local_match.slot_set[94] inverted in 'next_set == slot_set[j]', in the logic of u_slice2.u_snoop_match.next_match
 
-The change was reverted for this landing (7315f31) and comes back with a bench that catches the new survivor. No top was placed with it.
+The change was reverted (7315f31) and came back once the bench's locks and drains run chained locks through every slot and caught the survivor: the mutant check then caught 26 of 30 (86.7%) and 18 of 20 in control logic, with the bench at 17 of 17 (doc/verification.rst). No top was placed with it.

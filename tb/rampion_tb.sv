@@ -1131,14 +1131,14 @@ module rampion_tb;
     end
     dev.hold_all = 0;
 
-    $display("snoop response: consistent counts %0d to %0d core edges (stated 10)", resp_low, resp_high);
-    $display("first dirty beat: consistent counts %0d to %0d core edges (stated 12)", dirty_low, dirty_high);
+    $display("snoop response: consistent counts %0d to %0d core edges (stated 11)", resp_low, resp_high);
+    $display("first dirty beat: consistent counts %0d to %0d core edges (stated 13)", dirty_low, dirty_high);
     $display("device snoop response after a clean acknowledgment: consistent counts %0d to %0d core edges (stated 9)", dsnp_low, dsnp_high);
     $display("first forward beat after a data answer's beat 1: consistent counts %0d to %0d core edges (stated 11)", dsnp_data_low, dsnp_data_high);
     check(resp_low <= resp_high, "snoop response latency varies between snoops, so the crossings are not as stated");
     check(dirty_low <= dirty_high, "dirty beat latency varies between snoops, so the crossings are not as stated");
-    check(resp_low <= 10 && 10 <= resp_high, "snoop response is not written at edge 10");
-    check(dirty_low <= 12 && 12 <= dirty_high, "first dirty beat is not written at edge 12");
+    check(resp_low <= 11 && 11 <= resp_high, "snoop response is not written at edge 11");
+    check(dirty_low <= 13 && 13 <= dirty_high, "first dirty beat is not written at edge 13");
     check(dsnp_low <= dsnp_high, "clean device snoop latency varies between snoops");
     check(dsnp_data_low <= dsnp_data_high, "dirty device snoop latency varies between snoops");
     check(dsnp_low <= 9 && 9 <= dsnp_high, "response after a clean acknowledgment is not written 9 edges after lwb took it");
@@ -1611,6 +1611,10 @@ module rampion_tb;
     finish_run();
   endtask
 
+  // set bits seen in each slot by the chained lock checks
+  bit [8:0] chain_set_high [SLICES][SLOTS];
+  bit [8:0] chain_set_low [SLICES][SLOTS];
+
   // locks and drains run
   task automatic test_locks_drains();
     line_t lines [$];
@@ -1727,6 +1731,16 @@ module rampion_tb;
     for (int k = 0; k < SLICES; k++) begin
       slot_locks(k, 0);
       slot_locks(k, 1);
+    end
+
+    // the same with every snoop queued behind a head that waited, on sets and their complements
+    for (int k = 0; k < SLICES; k++) begin
+      int covered = 0;
+      chained_locks(k, 0);
+      chained_locks(k, 1);
+      for (int n = 0; n < SLOTS; n++)
+        covered += $countones(chain_set_high[k][n] & chain_set_low[k][n]);
+      $display("chained locks: slice %0d held both values of %0d of %0d slot set bits", k, covered, SLOTS * 9);
     end
 
     // slot exhaustion with answers held, then drains at FREE_MIN 4
@@ -1901,6 +1915,80 @@ module rampion_tb;
     end
     dev.hold_all = 0;
     wait_idle("slot locks");
+    host_done.delete();
+  endtask
+
+  // 32 Writebacks held in FILL, then two snoops per slot, in slot order: one to another line
+  // of the slot's set and one to the slot's own line. Only the first pair meets an empty
+  // queue, so every later pair reaches the head from the queue while its set is locked.
+  task automatic chained_locks(int slice, bit complement);
+    line_t lines [$];
+    line_t by_slot [SLOTS];
+    bit [SLOTS-1:0] mapped = '0;
+    snoop_rec other [SLOTS];
+    snoop_rec own [SLOTS];
+    for (int i = 0; i < SLOTS; i++) begin
+      bit [8:0] set = 9'(i * 83 + 19);
+      line_t line;
+      int way;
+      if (complement)
+        set = ~set;
+      line = fresh_line(slice, int'(set[0]), int'(set[8:1]));
+      way = dev.free_way(line);
+      if (way < 0) begin
+        fail($sformatf("chained locks: slice %0d set %h has no free way", slice, set));
+        continue;
+      end
+      make_line_state(line, way, ST_E, 1);
+      lines.push_back(line);
+    end
+    settle("chained lock setup");
+    dev.hold_all = 1;
+    foreach (lines[i])
+      post_async(dev.writeback(lines[i]));
+    wait_posted();
+    settle_held();
+
+    // slot numbers as the pulls named them
+    foreach (model.slots[slice][i])
+      if (model.slots[slice][i].phase == PH_FILL && model.slots[slice][i].num >= 0) begin
+        int n = model.slots[slice][i].num;
+        by_slot[n] = model.slots[slice][i].line;
+        mapped[n] = 1;
+      end
+    check(mapped == '1, $sformatf("chained locks: slice %0d holds slots %h in FILL, not all 32", slice, mapped));
+    for (int n = 0; n < SLOTS; n++)
+      if (mapped[n]) begin
+        chain_set_high[slice][n] |= by_slot[n][11:3];
+        chain_set_low[slice][n] |= ~by_slot[n][11:3];
+      end
+
+    host_done.delete();
+    for (int n = 0; n < SLOTS; n++)
+      if (mapped[n]) begin
+        snoop_async(n % 2, fresh_line(slice, bank_of(by_slot[n]), row_of(by_slot[n])));
+        snoop_async((n + 1) % 2, by_slot[n]);
+      end
+    for (int n = 0; n < SLOTS; n++)
+      if (mapped[n]) begin
+        collect(other[n]);
+        collect(own[n]);
+      end
+
+    for (int n = 0; n < SLOTS; n++) begin
+      if (!mapped[n])
+        continue;
+      core_cycles(40);
+      check(!other[n].answered, $sformatf("slice %0d answered a snoop to line %h while slot %0d held its set in FILL", slice, other[n].line, n));
+      check(!own[n].answered, $sformatf("slice %0d answered a snoop to line %h while its Writeback was in FILL in slot %0d", slice, own[n].line, n));
+      dev.release_line(by_slot[n], longint'(core_edge.size()));
+      for (int wait_cycles = 0; wait_cycles < 400 && !(other[n].answered && own[n].answered); wait_cycles++)
+        @(negedge core_clk);
+      check(other[n].answered && own[n].answered, $sformatf("slice %0d: snoops to the set of slot %0d not answered after its pull's answer", slice, n));
+      expect_answer(other[n], KIND_RSP, RSP_I, -1, $sformatf("snoop to another line of the set of slot %0d", n));
+    end
+    dev.hold_all = 0;
+    wait_idle("chained locks");
     host_done.delete();
   endtask
 

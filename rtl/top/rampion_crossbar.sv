@@ -12,14 +12,14 @@ module rampion_crossbar (
   input  logic [46:0] lreq_data,
   input  logic [7:0] snp_credit,
   input  logic [7:0] lreq_credit,
-  output logic [7:0] snp_valid,
-  output logic snp_op,
-  output logic [11:0] snp_id,
-  output logic [38:0] snp_addr,
-  output logic [7:0] lreq_valid_out,
-  output logic [2:0] lreq_op,
-  output logic [1:0] lreq_way,
-  output logic [38:0] lreq_addr,
+  output logic [7:0] slice_snp_valid,
+  output logic [1:0] slice_snp_op,
+  output logic [1:0][11:0] slice_snp_id,
+  output logic [1:0][38:0] slice_snp_addr,
+  output logic [7:0] slice_lreq_valid,
+  output logic [1:0][2:0] slice_lreq_op,
+  output logic [1:0][1:0] slice_lreq_way,
+  output logic [1:0][38:0] slice_lreq_addr,
   output logic [7:0] wake
 );
 
@@ -42,6 +42,14 @@ module rampion_crossbar (
   logic snoop_hold;
   logic [7:0] snp_valid_next;
   logic [7:0] lreq_valid_next;
+  logic [7:0] snp_valid;
+  logic snp_op;
+  logic [11:0] snp_id;
+  logic [38:0] snp_addr;
+  logic [7:0] lreq_valid_out;
+  logic [2:0] lreq_op;
+  logic [1:0] lreq_way;
+  logic [38:0] lreq_addr;
 
   // credit pulses from the slices
   always_ff @(posedge clk) begin
@@ -134,6 +142,52 @@ module rampion_crossbar (
     end
   end
 
-  assign wake = snp_valid_next | snp_valid | lreq_valid_next | lreq_valid_out;
+  // leg stages, g_leg[0] for S0 to S3 and g_leg[1] for S4 to S7
+  // one shared bus from the hub missed setup into S3 over about 550 um of wire at SS, so each leg
+  // has a copy of its own, meant to stand halfway along its strip. a request in a stage already holds its
+  // slice's credit, so the stage needs no flow control. keep stops synthesis from merging the two
+  // copies' equal data registers and names every stage register after its leg
+  for (genvar leg = 0; leg < 2; leg++) begin : g_leg
+    (* keep *) logic [3:0] stage_snp_valid;
+    (* keep *) logic [3:0] stage_lreq_valid;
+    (* keep *) logic stage_snp_op;
+    (* keep *) logic [11:0] stage_snp_id;
+    (* keep *) logic [38:0] stage_snp_addr;
+    (* keep *) logic [2:0] stage_lreq_op;
+    (* keep *) logic [1:0] stage_lreq_way;
+    (* keep *) logic [38:0] stage_lreq_addr;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_snp_valid <= '0;
+        stage_lreq_valid <= '0;
+      end else begin
+        stage_snp_valid <= snp_valid[4*leg +: 4];
+        stage_lreq_valid <= lreq_valid_out[4*leg +: 4];
+      end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      stage_snp_op <= snp_op;
+      stage_snp_id <= snp_id;
+      stage_snp_addr <= snp_addr;
+      stage_lreq_op <= lreq_op;
+      stage_lreq_way <= lreq_way;
+      stage_lreq_addr <= lreq_addr;
+    end
+
+    assign slice_snp_valid[4*leg +: 4] = stage_snp_valid;
+    assign slice_lreq_valid[4*leg +: 4] = stage_lreq_valid;
+    assign slice_snp_op[leg] = stage_snp_op;
+    assign slice_snp_id[leg] = stage_snp_id;
+    assign slice_snp_addr[leg] = stage_snp_addr;
+    assign slice_lreq_op[leg] = stage_lreq_op;
+    assign slice_lreq_way[leg] = stage_lreq_way;
+    assign slice_lreq_addr[leg] = stage_lreq_addr;
+  end
+
+  // a slice captures a request two edges after its next-valid, so the stage's valids keep the gate
+  // open for the edge after that
+  assign wake = snp_valid_next | snp_valid | slice_snp_valid | lreq_valid_next | lreq_valid_out | slice_lreq_valid;
 
 endmodule

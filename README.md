@@ -10,30 +10,30 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 The design is not signed off. The slice signs off: its whole run (`signoff run signoff/rampion_slice.toml --record`, layout of 07aa640) says SIGNOFF PASS with 27 checks, recorded in `runs/signoff.csv`. The top has no whole sign-off run on the current RTL yet (see below and `signoff/pending`).
 
-Three RTL changes were made after the freeze, each with the run that called for it: each slice's reset copy stands on its own (57a45d0), the device snoop channel has a register stage in the top ahead of each slice's staging (260a0af), and the slices' configuration copies follow the core copy one cycle later with no load enable (74f5976). The last two came from the top's timing (runs/top-pipeline), and their review rows are T1, T2 and C1 to C4 in `doc/design_review.rst`. The bench was changed twice: to drive hsnp after the model call, around a Verilator 5.046 fault (67dbe47), and to hold lsnp low while every slice sends device snoops (260a0af).
+Four RTL changes were made after the freeze, each with the run that called for it: each slice's reset copy stands on its own (57a45d0), the device snoop channel has a register stage in the top ahead of each slice's staging (260a0af), the slices' configuration copies follow the core copy one cycle later with no load enable (74f5976), and the crossbar's snoop and local request channels pass one register stage per leg (the commit after 8ff7c5f), which makes a snoop response 11 core cycles and the first dirty beat 13. The last three came from the top's timing (runs/top-pipeline), and their review rows are T1, T2 and C1 to C5 in `doc/design_review.rst`. No top has been laid out with the leg stage yet. The bench was changed twice: to drive hsnp after the model call, around a Verilator 5.046 fault (67dbe47), and to hold lsnp low while every slice sends device snoops (260a0af).
 
-The top of the current RTL (74f5976, floorplan of 8b161d6) is placed (+1.2 ps at SS) and has its tree (+0.6 ps setup, +1.7 ps hold). Its global route keeps an overflow at the long strip's mouth, where the branches leave the gate cluster beside the device snoop channels into the hub, which is left to the detailed router, and the stage was stopped in hold repair, which had made no step in 45 minutes at the new 25 ps margin (runs/top-pipeline). A first top with the device snoop stage but without the configuration change (260a0af) was routed with no violations in detail, which the branches' new rule made possible, and run through sign-off's layout groups as a preview. It passed placement, structure, crossings, lvs, routing, power, gatesim and the timing setup checks, and showed four problems that the current top shares or may share: the crossbar's channels into S3 miss by up to 164.8 ps in flat timing (review finding C2), the static drop reaches 13.8% at the hub's upper right against 2%, one clock pin's slew is 92.3 ps, and 16 pins exceed the slew limit.
+No top has been placed with the crossbar's leg stage yet. The top of the RTL before it (74f5976, floorplan of 8b161d6) is placed (+1.2 ps at SS) and has its tree (+0.6 ps setup, +1.7 ps hold). Its global route keeps an overflow at the long strip's mouth, where the branches leave the gate cluster beside the device snoop channels into the hub, which is left to the detailed router, and the stage was stopped in hold repair, which had made no step in 45 minutes at the new 25 ps margin (runs/top-pipeline). A first top with the device snoop stage but without the configuration change (260a0af) was routed with no violations in detail, which the branches' new rule made possible, and run through sign-off's layout groups as a preview. It passed placement, structure, crossings, lvs, routing, power, gatesim and the timing setup checks, and showed four problems that the current top shares or may share: the crossbar's channels into S3 miss by up to 164.8 ps in flat timing (review finding C2), the static drop reaches 13.8% at the hub's upper right against 2%, one clock pin's slew is 92.3 ps, and 16 pins exceed the slew limit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core_clk / link_clk / apb_clk | 1.125 GHz / 1.0 GHz / 100 MHz | constrained at 888.8 / 1000 / 10000 ps in both levels' SDC | both levels' SDC, 6c0e3ef |
 | slice WNS at SS (5% OCV, scan, uncertainty) | 0 | +20.3 ps setup, +11.2 ps hold at FF, on the extracted layout (sign-off) | slice sign-off, 07aa640 |
-| top WNS at SS | 0 | current RTL: +1.2 ps placed, +0.6 ps after the tree; first routed top (260a0af): -88.2 ps on its extracted layout, -164.8 ps in flat timing into S3; missed | runs/top-pipeline |
+| top WNS at SS | 0 | RTL of 74f5976: +1.2 ps placed, +0.6 ps after the tree; first routed top (260a0af): -88.2 ps on its extracted layout, -164.8 ps in flat timing into S3; missed | runs/top-pipeline |
 | slice clock tree | within 45 ps inside the slice | insertion 160.1 ps at SS, skew 22.9 ps, clock slew 35.0 ps at TT (sign-off's figures) | slice sign-off, 07aa640 |
-| core_clk sinks | 515 to 560 ps at SS without derate | hub 524.8 to 558.5 ps, slice sinks 521.2 to 544.8 ps with the slice's 171 ps, at the tree stage of the current top (trunk script's figures); not measured on a routed top of the current RTL | runs/top-pipeline |
-| link_clk insertion | at most 350 ps | 118.7 to 147.6 ps at the tree stage of the current top | runs/top-pipeline |
-| global route overflow | none | slice 0, top 107 after 15 rounds on the current RTL (M6 82, M7 22), left to the detailed router; 0 on the first routed top | runs/top-pipeline |
-| detailed route | no violations | slice none; top of the current RTL not finished; first routed top (260a0af) none after 28 iterations | runs/top-pipeline |
+| core_clk sinks | 515 to 560 ps at SS without derate | hub 524.8 to 558.5 ps, slice sinks 521.2 to 544.8 ps with the slice's 171 ps, at the tree stage of the top of 74f5976 (trunk script's figures); not measured on a routed top | runs/top-pipeline |
+| link_clk insertion | at most 350 ps | 118.7 to 147.6 ps at the tree stage of the top of 74f5976 | runs/top-pipeline |
+| global route overflow | none | slice 0, top 107 after 15 rounds on the top of 74f5976 (M6 82, M7 22), left to the detailed router; 0 on the first routed top | runs/top-pipeline |
+| detailed route | no violations | slice none; top of 74f5976 not finished; first routed top (260a0af) none after 28 iterations | runs/top-pipeline |
 | slice cells (estimate) | 22,000 | 25,486 synthesized at REQ_DEPTH 8 (28,931 synthesized at 16), 27,036 placed cells on the routed layout | runs/slice-size, slice sign-off |
-| top cells (estimate) | 14,000 | 24,020 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 74f5976 |
+| top cells (estimate) | 14,000 | 24,445 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 523f2f2 |
 | macros | 29 | 29 (16 x 256x128, 8 x 256x64, 5 x 64x64) | top synthesis, 62390d2 |
 | slice footprint | about 120 x 95 um, 53% | 131.3 x 95.0 um, 55.2% on the routed layout (sign-off's utilization) | slice sign-off, 07aa640 |
 | L outline | about 660 x 530 um | 721.9 x 545.4 um with 25 um and 20 um trunk strips | runs/route-congestion |
 | SLVT share | at most 28% | slice 12.0% at global route and top 7.5% at placement (the flow's figures, with fill and taps counted); not measured on the routed databases of this pass | `scripts/cell_share.py` |
 | slice power and drop | drop at most 3% per rail | 20.2 mW, 0.18% drop (sign-off) | slice sign-off, 07aa640 |
 | snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, 8b161d6 |
-| snoop_latency | at most 14 core cycles | 10 | bench run latency, 8b161d6 |
-| dirty_latency | at most 18 core cycles | 12 | bench run latency, 8b161d6 |
+| snoop_latency | at most 14 core cycles | 11 with the leg stage (10 before) | bench run latency |
+| dirty_latency | at most 18 core cycles | 13 with the leg stage (12 before) | bench run latency |
 | bench | every run passes | all 12 runs pass (17 of 17 items) | `.ci/run` on a clean clone, 8b161d6 |
 | coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 213 and 356 points) | `.ci/run` on a clean clone, 8b161d6 |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` on a clean clone, 8b161d6 |
@@ -53,7 +53,7 @@ Every open item is a row in `signoff/pending` with its figure. Of the project's 
 
 Open, each with its figure in `signoff/pending` or above:
 
-* the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and need a register stage like the device snoop channel's (review finding C2, runs/top-pipeline). A stage per leg was written, reviewed and placed by the floorplan, and the bench passed with it (latencies 11 and 13, coverage 100%), but the mutant draw on the changed RTL caught 25 of 30 against the required 85%, with a new survivor in the slice's lock match (a set bit of slot 10 inverted). The change is held back from this landing until the bench catches that survivor;
+* the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and now pass one register stage per leg in the RTL, which the floorplan fixes halfway along each strip but which no placed or routed top has yet been timed with (review finding C2, runs/top-pipeline);
 * the hub's static drop, 13.8% at the upper right against 2%, where the hub's current comes down through an M8 and M7 mesh of 43.2 um and 21.6 um pitch (up to 14.2 mA in one M8 segment); the grid over the hub needs a denser upper mesh;
 * the overflow at the long strip's mouth, which the current top leaves to the detailed router;
 * hold from the near slices' outputs into their free-placed channel registers (-48.2 ps at SS in flat timing), one clock pin's slew (92.3 ps at TT) and 16 pins over the slew limit, all on the first routed top;
