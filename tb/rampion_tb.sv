@@ -1918,9 +1918,10 @@ module rampion_tb;
     host_done.delete();
   endtask
 
-  // 32 Writebacks held in FILL, then two snoops per slot, in slot order: one to another line
-  // of the slot's set and one to the slot's own line. Only the first pair meets an empty
-  // queue, so every later pair reaches the head from the queue while its set is locked.
+  // 32 writebacks held in FILL, then two snoops per slot in slot order
+  // one snoop goes to another line of the slot's set and one to the slot's own line. only the
+  // first pair meets an empty queue, so every later pair reaches the head from the queue while
+  // its set is locked
   task automatic chained_locks(int slice, bit complement);
     line_t lines [$];
     line_t by_slot [SLOTS];
