@@ -12,7 +12,7 @@ The design is not signed off. The slice signs off: its whole run (`signoff run s
 
 Four RTL changes were made after the freeze, each with the run that called for it: each slice's reset copy stands on its own (57a45d0), the device snoop channel has a register stage in the top ahead of each slice's staging (260a0af), the slices' configuration copies follow the core copy one cycle later with no load enable (74f5976), and the crossbar's snoop and local request channels pass one register stage per leg (the commit after 8ff7c5f), which makes a snoop response 11 core cycles and the first dirty beat 13. The last three came from the top's timing (runs/top-pipeline), and their review rows are T1, T2 and C1 to C5 in `doc/design_review.rst`. No top has been laid out with the leg stage yet. The bench was changed twice: to drive hsnp after the model call, around a Verilator 5.046 fault (67dbe47), and to hold lsnp low while every slice sends device snoops (260a0af).
 
-No top has been placed with the crossbar's leg stage yet. The top of the RTL before it (74f5976, floorplan of 8b161d6) is placed (+1.2 ps at SS) and has its tree (+0.6 ps setup, +1.7 ps hold). Its global route keeps an overflow at the long strip's mouth, where the branches leave the gate cluster beside the device snoop channels into the hub, which is left to the detailed router, and the stage was stopped in hold repair, which had made no step in 45 minutes at the new 25 ps margin (runs/top-pipeline). A first top with the device snoop stage but without the configuration change (260a0af) was routed with no violations in detail, which the branches' new rule made possible, and run through sign-off's layout groups as a preview. It passed placement, structure, crossings, lvs, routing, power, gatesim and the timing setup checks, and showed four problems that the current top shares or may share: the crossbar's channels into S3 miss by up to 164.8 ps in flat timing (review finding C2), the static drop reaches 13.8% at the hub's upper right against 2%, one clock pin's slew is 92.3 ps, and 16 pins exceed the slew limit.
+No top has been placed with the crossbar's leg stage yet. The top of the RTL before it (74f5976, floorplan of 8b161d6) is placed (+1.2 ps at SS) and has its tree (+0.6 ps setup, +1.7 ps hold). Its global route keeps an overflow at the long strip's mouth, where the branches leave the gate cluster beside the device snoop channels into the hub, which is left to the detailed router, and the stage was stopped in hold repair, which had made no step in 45 minutes at the new 25 ps margin (runs/top-pipeline). A first top with the device snoop stage but without the configuration change (260a0af) was routed with no violations in detail, which the branches' new rule made possible, and run through sign-off's layout groups as a preview. It passed placement, structure, crossings, lvs, drc, routing, power (83.0 mW), gatesim and the timing setup checks, and showed four problems that the current top shares or may share: the crossbar's channels into S3 miss by up to 164.8 ps in flat timing (review finding C2), the static drop reaches 13.8% at the hub's upper right against 2%, one clock pin's slew is 92.3 ps, and 16 pins exceed the slew limit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
