@@ -70,7 +70,7 @@ group                      result
 placement, grid, macros    pass
 structure, crossings       pass, with the listed unread inputs and scan_in crossing
 lvs, routing, power        pass (power 83.0 mW)
-drc                        pass, on 803 of the die's 4,015 windows that the deck sampled (2 h 53 min)
+drc                        pass, on 803 of the die's 4,015 windows that the deck sampled; the whole preview took 2 h 53 min
 gatesim                    pass, every bench run on the final netlist
 corners, parasitics        pass
 sdc, constrained,          pass
