@@ -31,12 +31,12 @@ No top has been placed with the crossbar's leg stage yet. The top of the RTL bef
 | L outline | about 660 x 530 um | 721.9 x 545.4 um with 25 um and 20 um trunk strips | runs/route-congestion |
 | SLVT share | at most 28% | slice 12.0% at global route and top 7.5% at placement (the flow's figures, with fill and taps counted); not measured on the routed databases of this pass | `scripts/cell_share.py` |
 | slice power and drop | drop at most 3% per rail | 20.2 mW, 0.18% drop (sign-off) | slice sign-off, 07aa640 |
-| snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, 8b161d6 |
-| snoop_latency | at most 14 core cycles | 11 with the leg stage (10 before) | bench run latency |
-| dirty_latency | at most 18 core cycles | 13 with the leg stage (12 before) | bench run latency |
-| bench | every run passes | all 12 runs pass (17 of 17 items) | `.ci/run` on a clean clone, 8b161d6 |
-| coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 213 and 356 points) | `.ci/run` on a clean clone, 8b161d6 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` on a clean clone, 8b161d6 |
+| snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, `.ci/run` on a clean clone, 01b824e |
+| snoop_latency | at most 14 core cycles | 11 with the leg stage (10 before) | bench run latency, 01b824e |
+| dirty_latency | at most 18 core cycles | 13 with the leg stage (12 before) | bench run latency, 01b824e |
+| bench | every run passes | all 12 runs pass (17 of 17 items) | `.ci/run` on a clean clone, 01b824e |
+| coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 215 and 358 points) | `.ci/run` on a clean clone, 01b824e |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` on a clean clone, 01b824e |
 | protocol models | pass, each under 5 minutes | messages 3.4 M states in 180 s, pipeline 8.7 M states in 252 s | `make model`, 5cd1629 |
 
 ### Sign-off
