@@ -234,6 +234,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      -
      - 150,338
      - `top-pipeline`_
+   * - top-leg-stage
+     - top
+     - 094eccc
+     - clock tree
+     - 43,639
+     - -0.1 (tree)
+     - -0.1
+     - +0.7
+     -
+     -
+     - 150,338
+     - `top-pipeline`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

@@ -12,13 +12,13 @@ The design is not signed off. The slice signs off: its whole run (`signoff run s
 
 Four RTL changes were made after the freeze, each with the run that called for it: each slice's reset copy stands on its own (57a45d0), the device snoop channel has a register stage in the top ahead of each slice's staging (260a0af), the slices' configuration copies follow the core copy one cycle later with no load enable (74f5976), and the crossbar's snoop and local request channels pass one register stage per leg (the commit after 8ff7c5f), which makes a snoop response 11 core cycles and the first dirty beat 13. The last three came from the top's timing (runs/top-pipeline), and their review rows are T1, T2 and C1 to C5 in `doc/design_review.rst`. No top has been laid out with the leg stage yet. The bench was changed twice: to drive hsnp after the model call, around a Verilator 5.046 fault (67dbe47), and to hold lsnp low while every slice sends device snoops (260a0af).
 
-No top has been placed with the crossbar's leg stage yet. The top of the RTL before it (74f5976, floorplan of 8b161d6) is placed (+1.2 ps at SS) and has its tree (+0.6 ps setup, +1.7 ps hold). Its global route keeps an overflow at the long strip's mouth, where the branches leave the gate cluster beside the device snoop channels into the hub, which is left to the detailed router, and the stage was stopped in hold repair, which had made no step in 45 minutes at the new 25 ps margin (runs/top-pipeline). A first top with the device snoop stage but without the configuration change (260a0af) was routed with no violations in detail, which the branches' new rule made possible, and run through sign-off's layout groups as a preview. It passed placement, structure, crossings, lvs, drc, routing, power (83.0 mW), gatesim and the timing setup checks, and showed four problems that the current top shares or may share: the crossbar's channels into S3 miss by up to 164.8 ps in flat timing (review finding C2), the static drop reaches 13.8% at the hub's upper right against 2%, one clock pin's slew is 92.3 ps, and 16 pins exceed the slew limit.
+The top of the current RTL, with the crossbar's leg stage, is placed (-0.9 ps at SS) and has its tree (-0.1 ps setup, +0.7 ps hold), and was not routed in this pass. The top of the RTL before it (74f5976, floorplan of 8b161d6) is placed (+1.2 ps at SS) and has its tree (+0.6 ps setup, +1.7 ps hold). Its global route keeps an overflow at the long strip's mouth, where the branches leave the gate cluster beside the device snoop channels into the hub, which is left to the detailed router, and the stage was stopped in hold repair, which had made no step in 45 minutes at the new 25 ps margin (runs/top-pipeline). A first top with the device snoop stage but without the configuration change (260a0af) was routed with no violations in detail, which the branches' new rule made possible, and run through sign-off's layout groups as a preview. It passed placement, structure, crossings, lvs, drc, routing, power (83.0 mW), gatesim and the timing setup checks, and showed four problems that the current top shares or may share: the crossbar's channels into S3 miss by up to 164.8 ps in flat timing (review finding C2), the static drop reaches 13.8% at the hub's upper right against 2%, one clock pin's slew is 92.3 ps, and 16 pins exceed the slew limit.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core_clk / link_clk / apb_clk | 1.125 GHz / 1.0 GHz / 100 MHz | constrained at 888.8 / 1000 / 10000 ps in both levels' SDC | both levels' SDC, 6c0e3ef |
 | slice WNS at SS (5% OCV, scan, uncertainty) | 0 | +20.3 ps setup, +11.2 ps hold at FF, on the extracted layout (sign-off) | slice sign-off, 07aa640 |
-| top WNS at SS | 0 | RTL of 74f5976: +1.2 ps placed, +0.6 ps after the tree; first routed top (260a0af): -88.2 ps on its extracted layout, -164.8 ps in flat timing into S3; missed | runs/top-pipeline |
+| top WNS at SS | 0 | current RTL: -0.9 ps placed, -0.1 ps after the tree; RTL of 74f5976: +1.2 ps placed, +0.6 ps after the tree; first routed top (260a0af): -88.2 ps on its extracted layout, -164.8 ps in flat timing into S3; missed | runs/top-pipeline |
 | slice clock tree | within 45 ps inside the slice | insertion 160.1 ps at SS, skew 22.9 ps, clock slew 35.0 ps at TT (sign-off's figures) | slice sign-off, 07aa640 |
 | core_clk sinks | 515 to 560 ps at SS without derate | hub 524.8 to 558.5 ps, slice sinks 521.2 to 544.8 ps with the slice's 171 ps, at the tree stage of the top of 74f5976 (trunk script's figures); not measured on a routed top | runs/top-pipeline |
 | link_clk insertion | at most 350 ps | 118.7 to 147.6 ps at the tree stage of the top of 74f5976 | runs/top-pipeline |
@@ -53,7 +53,7 @@ Every open item is a row in `signoff/pending` with its figure. Of the project's 
 
 Open, each with its figure in `signoff/pending` or above:
 
-* the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and now pass one register stage per leg in the RTL, which the floorplan fixes halfway along each strip but which no placed or routed top has yet been timed with (review finding C2, runs/top-pipeline);
+* the crossbar's snoop and local request channels into the far slices, which miss by up to 164.8 ps at SS in flat timing and now pass one register stage per leg in the RTL, which the floorplan fixes halfway along each strip; the top with it is placed and has its tree (-0.1 ps) but is not routed (review finding C2, runs/top-pipeline);
 * the hub's static drop, 13.8% at the upper right against 2%, where the hub's current comes down through an M8 and M7 mesh of 43.2 um and 21.6 um pitch (up to 14.2 mA in one M8 segment); the grid over the hub needs a denser upper mesh;
 * the overflow at the long strip's mouth, which the current top leaves to the detailed router;
 * hold from the near slices' outputs into their free-placed channel registers (-48.2 ps at SS in flat timing), one clock pin's slew (92.3 ps at TT) and 16 pins over the slew limit, all on the first routed top;
