@@ -107,5 +107,5 @@ Following the flat timing above, the crossbar's snoop and local request channels
 
 The change was reverted (7315f31) and came back once the bench's locks and drains run chained locks through every slot and caught the survivor: the mutant check then caught 26 of 30 (86.7%) and 18 of 20 in control logic, with the bench at 17 of 17 (doc/verification.rst). No top was placed with it.
 
-The top of the current RTL (94eccc, leg stage in place) was then placed and given its tree in ``build/rampion_g``, with every fixed group in place (device snoop stagings, the far slices' channel registers and both leg stages). Placement read -0.9 ps at SS (TNS -0.9 ps) on the response egress's staging merge, and -7.1 ps hold at FF. After the tree it reads -0.1 ps setup at SS, on a crossbar-internal path, and +0.7 ps hold at FF; the configuration copies' paths, now bare wire from the core copy, have 0.0 and +0.1 ps. The hub's registers arrive at 522.9 to 553.8 ps and link_clk's at 123.3 to 155.2 ps. Global route and everything after were not run in this pass.
+The top of the current RTL (094eccc, leg stage in place) was then placed and given its tree in ``build/rampion_g``, with every fixed group in place (device snoop stagings, the far slices' channel registers and both leg stages). Placement read -0.9 ps at SS (TNS -0.9 ps) on the response egress's staging merge, and -7.1 ps hold at FF. After the tree it reads -0.1 ps setup at SS, on a crossbar-internal path, and +0.7 ps hold at FF; the configuration copies' paths, now bare wire from the core copy, have 0.0 and +0.1 ps. The hub's registers arrive at 522.9 to 553.8 ps and link_clk's at 123.3 to 155.2 ps. Global route and everything after were not run in this pass.
 
