@@ -5,7 +5,7 @@ read_db $out/4_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 read_sdc $::env(FLOW_SDC)
-free_test_controls
+flow_constraints
 source $root/flow/settings/rc.tcl
 set_dont_use $dont_use
 lassign [dict get $route_layers $level] signal_low signal_high clock_low clock_high
@@ -55,7 +55,7 @@ detailed_placement -max_displacement $detail_max_displacement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-free_test_controls
+flow_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

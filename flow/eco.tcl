@@ -16,7 +16,7 @@ foreach corner $corners {
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-free_test_controls
+flow_constraints
 set_propagated_clock [all_clocks]
 set_max_transition $eco_slew_limit [current_design]
 

@@ -115,7 +115,7 @@ foreach inst $banks index {0 1 2 3 4 5 6 7} {
   set y [expr {$hub_height - $top_hub_halo - ($row + 1) * $bank_height - $row * $top_ram_gap}]
   put_macro $inst [expr {$site_width * round($x / $site_width)}] [expr {$m4_pitch * floor($y / $m4_pitch)}] MY
 }
-if {$bank_right - 4 * $bank_pitch < $top_hub_halo} {
+if {$bank_right - 4 * $bank_pitch + $top_ram_gap < $top_hub_halo} {
   error "hub too narrow for four banks and the register files"
 }
 
@@ -305,7 +305,7 @@ proc place_in_rows {insts x_low x_high y_low y_high spacing from label} {
 }
 
 # each enable register, its buffers and its gate go side by side in the rows of the root
-set root_cells [place_in_rows [concat {*}$root_groups] [expr {$hub_width - $top_regfile_room + $top_hub_halo}] \
+set root_cells [place_in_rows [concat {*}$root_groups] [expr {$hub_width - $top_gate_root_inset}] \
   [expr {$hub_width + $top_gate_root_width}] [expr {$hub_height - $top_gate_root_height}] $hub_height 0 top "gate root"]
 puts "gate root: [llength $root_groups] gates, $root_cells cells"
 

@@ -121,7 +121,8 @@ $(FLOW_TOP_DIR)/2_floorplan.odb: $(FLOW_TOP_DIR)/2_floorplan.sha256
 	$(call flow_env,rampion,$(@D)) $(FLOW_TOP_VIEWS_ENV) $(call flow_time,floorplan,$(@D)) \
 	  $(FLOW_OPENROAD) -no_init -exit flow/floorplan_top.tcl > $(@D)/logs/2_floorplan.log 2>&1
 
-FLOW_TOP_PDN_IN := $(FLOW_TOP_DIR)/2_floorplan.odb $(FLOW_OPENROAD_COMMON) flow/pdn_top.tcl flow/settings/pdn.tcl
+FLOW_TOP_PDN_IN := $(FLOW_TOP_DIR)/2_floorplan.odb $(FLOW_OPENROAD_COMMON) flow/pdn_top.tcl flow/settings/pdn.tcl \
+  flow/settings/floorplan.tcl
 $(FLOW_TOP_DIR)/3_pdn.sha256: $(FLOW_TOP_PDN_IN) flow-force
 	$(call flow_stamp,$@,$(FLOW_TOP_PDN_IN))
 $(FLOW_TOP_DIR)/3_pdn.odb: $(FLOW_TOP_DIR)/3_pdn.sha256

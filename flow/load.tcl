@@ -35,7 +35,12 @@ foreach corner $corners {
 
 # the functional constraints hold the test controls constant, which would keep repair off their nets
 # and leave the shift paths without hold repair, so the flow times them free; sign-off holds them
-# in each mode
-proc free_test_controls {} {
+# in each mode. a slice's timing view gives its inputs no slew limit, so a long scan_in net into a slice
+# reached 2.0 ns at SS on a placed top; the design limit holds them to the kit's 320 ps
+proc flow_constraints {} {
+  global level
   unset_case_analysis [get_ports -quiet {scan_en test_mode}]
+  if {$level eq "rampion"} {
+    set_max_transition 320 [current_design]
+  }
 }

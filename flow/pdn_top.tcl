@@ -1,5 +1,6 @@
 source $::env(FLOW_ROOT)/flow/load.tcl
 source $root/flow/settings/pdn.tcl
+source $root/flow/settings/floorplan.tcl
 read_db $out/2_floorplan.odb
 set block [ord::get_db_block]
 
@@ -49,6 +50,61 @@ add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch [dict get $top_cut_pit
 add_pdn_connect -grid regfiles -layers {M7 M8}
 
 pdngen
+
+# long strip feed
+# the rows beside the slices' halos hold only short rails over the channels, which keep every strap.
+# a stack is its vias and the M3 and M4 pads between them
+set dbu [$block getDbUnitsPerMicron]
+lassign [[odb::dbStringProperty_find $block notch_corner] getValue] hub_width hub_height
+set strip_low 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "rampion_slice" && [$box yMax] < $hub_height * $dbu} {
+    set strip_low [expr {max($strip_low, [$box yMax])}]
+  }
+}
+set feed_low [expr {$strip_low + ($top_hub_halo + $row_height) * $dbu}]
+set feed_start [expr {($hub_width + $top_gate_root_width) * $dbu}]
+lassign [lrange $top_straps 0 3] layer width pitch offset
+set strap_origin [expr {[[$block getCoreArea] xMin] + $offset * $dbu}]
+set feed_every [expr {round($top_strip_feed_pitch / $pitch)}]
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set layer_name [[$via getBottomLayer] getName]
+      } else {
+        set layer_name [[$box getTechLayer] getName]
+        if {[$box getDX] > 2 * $width * $dbu || [$box getDY] > 2 * $width * $dbu} {
+          continue
+        }
+      }
+      if {[lsearch {M2 M3 M4} $layer_name] < 0 || (![$box isVia] && $layer_name eq "M2")} {
+        continue
+      }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$x < $feed_start || $y < $feed_low || $y > $hub_height * $dbu} {
+        continue
+      }
+      set strap [expr {int(floor(($x - $strap_origin + $pitch * $dbu / 4) / ($pitch * $dbu)))}]
+      if {$strap % $feed_every != 0} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+if {$removed == 0} {
+  error "long strip feed: nothing removed"
+}
+puts "long strip feed: $removed vias and pads removed beyond x [expr {$feed_start / $dbu}] um"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

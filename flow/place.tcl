@@ -137,7 +137,7 @@ if {[regexp {There are (\d+) unconstrained endpoints} $setup_messages -> unconst
 if {[llength $remaining] > 0} {
   error "check_setup: [lindex $remaining 0]"
 }
-free_test_controls
+flow_constraints
 source $root/flow/settings/rc.tcl
 set_dont_use $dont_use
 lassign [dict get $route_layers $level] signal_low signal_high clock_low clock_high

@@ -15,7 +15,7 @@ apply_route_adjustment $route_adjustment $signal_low $signal_high
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-free_test_controls
+flow_constraints
 set_propagated_clock [all_clocks]
 
 # the buffer banks' data pins lost 15.4 ps of hold from global route to the extracted layout of the

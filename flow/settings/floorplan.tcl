@@ -23,20 +23,24 @@ set slice_pin_start 2.0
 # top: the legs are a slice plus the trunk strip, slices stand in channels
 set top_channel 10.0
 # the long leg's strip carries the buses of four slices on M2, M4 and M6; at 15 um the first pass
-# filled M4 and M6 there to the raw track count, and most of the top's router violations lay in it
-set top_strip_long 25.0
+# filled M4 and M6 there to the raw track count, and most of the top's router violations lay in it.
+# at 25 um the top of the current netlist overflowed there by one track in each column of M5 straps
+set top_strip_long 28.0
 set top_strip_short 20.0
 set top_margin 5.0
 set top_hub_halo 2.0
 set top_rams_per_row 4
 set top_ram_gap 6.0
 set top_regfile_gap 4.0
-set top_regfile_room 8.0
+# the short strip's buses enter the hub between the register files and the hub's right edge; with
+# 8 um there the first global route overflowed M3 to M7 at the mouth (runs/top-closure)
+set top_regfile_room 16.0
 set top_pin_tracks 4
 
 # tap spacing, well inside the kit's 30 um rule
 set tap_distance 25
 
-# the gate cluster: from the register files' room to this far into the long leg's strip, and this far down
+# the gate cluster: from this far inside the hub to this far into the long leg's strip, and this far down
+set top_gate_root_inset 6.0
 set top_gate_root_width 12.0
 set top_gate_root_height 14.0

@@ -24,6 +24,10 @@ set top_straps {
   M9 1.6 5.4 2.0
 }
 set top_strap_spacing {M5 0.072 M6 0.096 M7 0.096 M8 0.4 M9 0.4}
+# in the long strip beyond the gate cluster, the rails meet the M5 straps only this often. each via
+# stack from a rail up to M5 takes an M4 track, and with a stack at every strap the strip's buses
+# overflowed by one track in each strap column; the strip's few cells need no denser feed
+set top_strip_feed_pitch 10.8
 # the memories take M5 straps over their M4 rails, and the register files M6 and M7 straps over
 # those, since one draws 6.9 mW on 8.4 x 28 um and read 6.1% under the core's straps alone; the
 # buffer banks read 0.87% without them
