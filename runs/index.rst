@@ -270,6 +270,30 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      -
      - 150,338
      - `top-closure`_
+   * - top-grid-r
+     - top
+     - f0e760b (RTL 094eccc)
+     - first global route, stopped
+     - 44,294 (tree)
+     - +0.2 (tree)
+     - 0.0 (tree)
+     - +9.0 (tree)
+     - 299
+     -
+     - 150,338
+     - `top-closure`_
+   * - top-strip-feed
+     - top
+     - 090e434 (RTL 094eccc)
+     - global route
+     - 48,328
+     - +14.7
+     - 0.0
+     - +11.6
+     - 0
+     -
+     - 152,539
+     - `top-closure`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

@@ -70,3 +70,29 @@ overflow after 15 rounds         179 (M7 86,       not reached
 ================================ ================= ==================
 
 With M7 back at 21.6 um the overflow on M7 fell from 277 to 86, but M6 rose from 25 to 78 on a placement that had itself kept an overflow after 50 rounds, so one run of each grid does not separate the grid from the placement. The tree of rampion_k put every slice pin between 386 and 403 ps, which with the slice's own 132 to 155 ps keeps every slice sink inside 515 to 560 ps, but one hub register reached 571.0 ps. Global route dropped the branch rule on three branches there too.
+
+Strip feed and the register files' corridor
+-------------------------------------------
+
+``rampion_r2`` (grid R, the committed grid) reached global route with 20 rounds to no overflow at placement, +0.2 ps setup and +9.0 ps hold after the tree, and slice pins at 386 to 411 ps. Its first global route still left an overflow of 299 after 15 rounds (M7 200, M6 97), so the stage was stopped there. A global route of its tree database with three rounds and a congestion report (outside the flow) placed the remaining overflow in two places:
+
+* the long strip, one track over in every column of M5 straps from the mouth out to S0's pins (x = 164, 169, 175, 180, 186 and 191 um), where each strap takes a via stack from every rail up to M5 and so an M4 track at each rail,
+* the hub's top right corner (x = 138 to 152 um, y = 107 to 121 um), where the short strip's buses enter the hub through the 8 um between the register files and the hub's edge, and the register files' own M6 and M7 straps leave little room over them.
+
+The next run, ``rampion_s`` (090e434), changed four things. In the long strip beyond the gate cluster the rails meet the M5 straps only every 10.8 um, as on the first routed top; the straps themselves stay. The strip is 28 um wide in place of 25. The register files and the banks stand 8 um further from the hub's right edge (16 um of room), while the gate cluster keeps its place at the corner. The top now has a design slew limit of 320 ps, since the slice's views give their input pins none.
+
+============================== ================= =================
+figure                         rampion_r2        rampion_s
+============================== ================= =================
+rounds to no overflow, placed  20                10
+setup WNS at SS, placed        -0.6 ps           -1.3 ps
+setup WNS at SS, tree          +0.2 ps           -11.4 ps
+hold WNS at FF, tree           +9.0 ps           +9.7 ps
+slice pins at SS, tree         386 to 411 ps     388 to 405 ps
+hub registers at SS, tree      525 to 569 ps     527 to 566 ps
+overflow, first global route   299 (15 rounds)   0 (11 rounds)
+setup WNS at SS, global route  not reached       +14.7 ps
+hold WNS at FF, global route   not reached       +11.6 ps
+============================== ================= =================
+
+The tree stage's worst setup path in ``rampion_s`` runs from the input port lwb_valid, whose budget follows the port registers' mean arrival, and repair at global route took it back above zero. At global route electrical repair added 2,141 buffers on 1,177 nets (1,283 slew misses, the slice inputs among them), setup repair left 535 endpoints under its 80 ps margin with the worst at +19.8 ps, and hold repair added 954 buffers. The stage took 59 minutes. The long strip's M4 and M6 still carry 70 to 75% of their raw tracks from x = 150 to 230 um (scripts/route_usage.py), but no column of it overflows.
