@@ -210,6 +210,8 @@ As built, the hub's registers hang on ten regional taps of 80 um, each behind a 
 
 The limit is 595 ps. Every core_clk sink, macros included, is to arrive within 515 to 560 ps at SS without derate, within 45 ps of each other inside one slice, and within 30 ps of the mean at registers on port paths. With the 5% derate the latest arrival is then 1.05 x 560 = 588 ps and the skew 588 - 0.95 x 515 = 99 ps, inside the limits of 595 and 100 ps. link_clk enters beside the link pins and has a local tree of about 150 ps against its limit of 350 ps. apb_clk has no insertion limit.
 
+The chains are trimmed in whole delay stages of about 21 ps and then below a stage by size. The last delay buffer and the driver of each chain take the pair of sizes that brings its sinks nearest the goal, which is the middle of the window for the hub and the memories and 394 ps for the slice pins (the window less the slice's own insertion of 132 to 155 ps). Every branch keeps the same cells and wire, and only the sizes of its last trim buffer and its first hop driver differ, which takes up the long leg's heavier M6 wire. Inside a hub region, a leaf that the tree builder leaves more than 5 ps ahead of the region's latest leaf gets a delay buffer of its own, because the builder joins its last level to the leaves with wires of very different length.
+
 Regional gates
 ~~~~~~~~~~~~~~
 

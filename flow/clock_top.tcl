@@ -547,16 +547,18 @@ foreach iterm $link_memory_pins {
 }
 
 # trim the chains to the window, with the derates of the constraints taken out
-# the hub's regions and the memories aim at the window's middle, the slice pins at that less the
-# slice's own insertion, and every branch keeps the same number of stages
+# the hub's regions and the memories aim at the window's middle, the slice pins at the middle of
+# the window less the slice's own shortest and longest insertion, and every branch keeps the same
+# number of stages
 set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 1.0
 set_timing_derate -late -cell_delay 1.0
 set_timing_derate -early -net_delay 1.0
 set_timing_derate -late -net_delay 1.0
 lassign $clock_sink_window window_low window_high
+lassign $clock_slice_insertion slice_shortest slice_longest
 set goals [dict create hub [expr {($window_low + $window_high) / 2.0}] \
-  slice [expr {($window_low + $window_high) / 2.0 - $clock_slice_insertion}]]
+  slice [expr {($window_low - $slice_shortest + $window_high - $slice_longest) / 2.0}]]
 
 # wire of each leg's branches, by its layer at the rule's width
 set leg_wire {}
@@ -585,15 +587,238 @@ proc stage_delay {chain} {
     return 0.0
   }
   set sum 0.0
+  set measured 0
   for {set index 0} {[set inst [$block findInst ${name}_$index]] ne "NULL"} {incr index} {
     if {[[$inst getMaster] getName] eq $clock_delay_buffer} {
       set next [$block findInst ${name}_[expr {$index + 1}]]
       set sum [expr {$sum + [arrival [$next findITerm A]] - [arrival [$inst findITerm A]]}]
+      incr measured
     }
   }
-  return [expr {$sum / $count}]
+  return [expr {$measured ? $sum / $measured : 0.0}]
 }
 
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [is_register [$iterm getInst]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# a new size drops the parasitics of the cell's nets, and a full estimate per trial takes 3 s, so
+# only those two nets are estimated again
+proc resize {inst master_name} {
+  $inst swapMaster [[ord::get_db] findMaster $master_name]
+  foreach pin_name {A Y} {
+    est::estimate_parasitic_net [[sta::find_pin [$inst getName]/$pin_name] net]
+  }
+}
+
+# slowest edge at a pin, rising or falling
+proc pin_slew {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc worst_slew {iterms} {
+  return [tcl::mathfunc::max {*}[lmap iterm $iterms {pin_slew $iterm}]]
+}
+
+# a delay buffer on a leaf buffer's input, beside it
+proc delay_leaf {leaf index} {
+  global clock_delay_buffer
+  set input [$leaf findITerm A]
+  set upper [$input getNet]
+  set delay [new_buffer clock_leaf_delay_$index $clock_delay_buffer {*}[micron_point $input]]
+  set net [new_net clock_leaf_delay_net_$index]
+  $input disconnect
+  [$delay findITerm A] connect $upper
+  [$delay findITerm Y] connect $net
+  $input connect $net
+  return $delay
+}
+
+# the sizes of a leaf's delay buffer and of the leaf buffer that bring its registers nearest the
+# target, or no delay buffer where none is nearer
+proc size_leaf {delay driver sinks target} {
+  global clock_fine_delay_buffers clock_leaf_buffers clock_leaf_slew
+  set nominal [[$driver getMaster] getName]
+  set input [$driver findITerm A]
+  set upper [[$delay findITerm A] getNet]
+  $input disconnect
+  $input connect $upper
+  est::estimate_parasitic_net [[sta::find_pin [$driver getName]/A] net]
+  set best [list [expr {abs([mean_arrival $sinks] - $target)}] {} $nominal]
+  $input disconnect
+  $input connect [[$delay findITerm Y] getNet]
+  resize $delay [[$delay getMaster] getName]
+  foreach delay_name $clock_fine_delay_buffers {
+    resize $delay $delay_name
+    foreach driver_name $clock_leaf_buffers {
+      resize $driver $driver_name
+      set miss [expr {abs([mean_arrival $sinks] - $target)}]
+      if {[worst_slew $sinks] <= $clock_leaf_slew && $miss < [lindex $best 0]} {
+        set best [list $miss $delay_name $driver_name]
+      }
+    }
+  }
+  resize $driver [lindex $best 2]
+  if {[lindex $best 1] ne ""} {
+    resize $delay [lindex $best 1]
+    return 1
+  }
+  set net [[$delay findITerm Y] getNet]
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  $input connect $upper
+  est::estimate_parasitic_net [[sta::find_pin [$driver getName]/A] net]
+  return 0
+}
+
+# leaves of each hub region
+# a leaf earlier than the region's latest leaf by more than the gap gets a delay buffer ahead of
+# it, and the pair of sizes of both that brings it nearest; a leaf still early gets a second one.
+# only leaves behind a delay buffer of their own are sized, because on the tree's net a larger
+# size loads the neighbours, and sizing every leaf toward the target made far leaves 12 ps later
+detailed_placement
+estimate_parasitics -placement
+set leaf_index 0
+set leaf_delays 0
+set region_leaves {}
+dict for {key chain} $chains {
+  if {![string match hub_* $key]} {
+    continue
+  }
+  set leaves {}
+  foreach net [leaf_nets [dict get $chain tail]] {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match clock_* [$driver getName]]} {
+      set sinks [register_sinks $net]
+      lappend leaves [list $driver $sinks [mean_arrival $sinks]]
+    }
+  }
+  if {[llength $leaves] > 1} {
+    dict set region_leaves $key [list [tcl::mathfunc::max {*}[lmap leaf $leaves {lindex $leaf 2}]] $leaves]
+  }
+}
+foreach pass {1 2} {
+  set delayed {}
+  dict for {key entry} $region_leaves {
+    lassign $entry target leaves
+    foreach leaf $leaves {
+      lassign $leaf driver sinks
+      if {[mean_arrival $sinks] < $target - $clock_leaf_gap} {
+        lappend delayed [list [delay_leaf $driver $leaf_index] $driver $sinks $target]
+        incr leaf_index
+      }
+    }
+  }
+  estimate_parasitics -placement
+  foreach leaf $delayed {
+    incr leaf_delays [size_leaf {*}$leaf]
+  }
+}
+estimate_parasitics -placement
+dict for {key entry} $region_leaves {
+  lassign $entry target leaves
+  set before [lmap leaf $leaves {lindex $leaf 2}]
+  set after [lmap leaf $leaves {mean_arrival [lindex $leaf 1]}]
+  puts [format "clock: %s leaves %.1f to %.1f, balanced %.1f to %.1f (%d leaves)" $key [tcl::mathfunc::min {*}$before] \
+    [tcl::mathfunc::max {*}$before] [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [llength $leaves]]
+}
+puts "clock: $leaf_delays leaf delay buffers"
+
+# cells of a chain in order, the driver last
+proc chain_cells {name} {
+  set block [ord::get_db_block]
+  set cells {}
+  for {set index 0} {[set inst [$block findInst ${name}_$index]] ne "NULL"} {incr index} {
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# fine trim of one chain: every pair of sizes for its last delay buffer and its driver is timed at
+# one probe pin, and the pair nearest the goal is kept. a chain of many sinks is probed at the
+# driver's load, with the offset to its sinks' mean taken once at the nominal sizes. returns the
+# mean at the nominal sizes and at the pair kept
+proc fine_trim {chain goal} {
+  global clock_delay_buffer clock_fine_delay_buffers clock_fine_drivers clock_fine_slew
+  set cells [chain_cells [dict get $chain name]]
+  set driver [lindex $cells end]
+  set delay [lindex $cells end-1]
+  set delay_names [list {}]
+  if {$delay ne "" && [lsearch $clock_fine_delay_buffers [[$delay getMaster] getName]] >= 0} {
+    set delay_names $clock_fine_delay_buffers
+    resize $delay $clock_delay_buffer
+  }
+  resize $driver [dict get $chain last]
+  set load [lindex [clock_sinks [[$driver findITerm Y] getNet]] 0]
+  set sinks [dict get $chain sinks]
+  set probe [expr {[llength $sinks] == 1 ? [lindex $sinks 0] : $load}]
+  set nominal [mean_arrival $sinks]
+  set offset [expr {$nominal - [arrival $probe]}]
+  set slew_limit [expr {max($clock_fine_slew, [pin_slew $load])}]
+  set best [list [expr {abs($nominal - $goal)}] [lindex $delay_names 0] [dict get $chain last] $nominal]
+  if {[lindex $delay_names 0] ne ""} {
+    lset best 1 $clock_delay_buffer
+  }
+  foreach delay_name $delay_names {
+    if {$delay_name ne ""} {
+      resize $delay $delay_name
+    }
+    foreach driver_name $clock_fine_drivers {
+      resize $driver $driver_name
+      if {[pin_slew $load] > $slew_limit} {
+        continue
+      }
+      set value [expr {[arrival $probe] + $offset}]
+      if {abs($value - $goal) < [lindex $best 0]} {
+        set best [list [expr {abs($value - $goal)}] $delay_name $driver_name $value]
+      }
+    }
+  }
+  lassign $best miss delay_name driver_name value
+  if {$delay_name ne ""} {
+    resize $delay $delay_name
+  }
+  resize $driver $driver_name
+  return [list $nominal $value]
+}
+
+# fine trim of every chain, the branches with their leg's wire; gives each chain's mean at the
+# nominal sizes and as trimmed
+# the branches share their count of cells, and each branch's last trim buffer and first hop driver
+# take their own sizes. the long leg's M6 has more capacitance than the short leg's M7, and the
+# delay buffers of the trim stand wherever the gate cluster leaves room, so matched cells alone
+# left the pins up to 25 ps apart
+proc fine_pass {} {
+  global chains goals clock_branch_layers root
+  set results {}
+  dict for {key chain} $chains {
+    if {[dict get $chain target] ne "slice"} {
+      dict set results $key [fine_trim $chain [dict get $goals hub]]
+    }
+  }
+  dict for {leg layer} $clock_branch_layers {
+    leg_estimate $leg
+    dict for {key chain} $chains {
+      if {[dict get $chain target] eq "slice" && [dict get $chain leg] eq $leg} {
+        dict set results $key [fine_trim $chain [dict get $goals slice]]
+      }
+    }
+  }
+  source $root/flow/settings/rc.tcl
+  estimate_parasitics -placement
+  return $results
+}
+
+# whole stages first, then sizes; a chain moves by a stage only when no pair of sizes brings it
+# within the tolerance, and never straight back to where it stood a round before
 set last_shifts {}
 for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
   detailed_placement
@@ -606,53 +831,42 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
     }
   }
   set step [expr {[llength $steps] ? [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]] : $clock_delay_step}]
+  set results [fine_pass]
 
   # the slice pins move together, so that every branch keeps the same cells
   set groups {}
   dict for {key chain} $chains {
     dict lappend groups [expr {[dict get $chain target] eq "slice" ? "branches" : $key}] $key
   }
-  set means {}
-  dict for {group keys} $groups {
-    if {$group ne "branches"} {
-      set sinks {}
-      foreach key $keys {
-        lappend sinks {*}[dict get $chains $key sinks]
-      }
-      dict set means $group [mean_arrival $sinks]
-    }
-  }
-
-  # a leg's hops are timed as wire of its own layer at double width
-  set sum 0.0
-  dict for {leg layer} $clock_branch_layers {
-    leg_estimate $leg
-    dict for {key chain} $chains {
-      if {[dict get $chain target] eq "slice" && [dict get $chain leg] eq $leg} {
-        set sum [expr {$sum + [arrival [lindex [dict get $chain sinks] 0]]}]
-      }
-    }
-  }
-  dict set means branches [expr {$sum / [llength $branch_slices]}]
-  source $root/flow/settings/rc.tcl
 
   set changed 0
   set summary {}
   dict for {group keys} $groups {
     set first [dict get $chains [lindex $keys 0]]
-    set mean [dict get $means $group]
+    set goal [dict get $goals [dict get $first target]]
+    set nominal 0.0
+    set miss 0.0
+    foreach key $keys {
+      lassign [dict get $results $key] key_nominal key_value
+      set nominal [expr {$nominal + $key_nominal / [llength $keys]}]
+      set miss [expr {max($miss, abs($key_value - $goal))}]
+    }
     # a chain laid over a long way has slower stages than the median, so it trims by its own
     set own [stage_delay $first]
-    set error [expr {([dict get $goals [dict get $first target]] - $mean) / ($own > 0 ? $own : $step)}]
-    set shift [expr {abs($error) < $clock_trim_dead_band ? 0 : round($error)}]
-
-    # a chain that would step back by one to where it stood a round before stays
-    if {[dict exists $last_shifts $group] && $shift * [dict get $last_shifts $group] < 0 && abs($error) < 1} {
+    set error [expr {($goal - $nominal) / ($own > 0 ? $own : $step)}]
+    set shift 0
+    if {$miss > $clock_fine_tolerance} {
+      set shift [expr {round($error)}]
+      if {$shift == 0 && $group ne "branches"} {
+        set shift [expr {$error > 0 ? 1 : -1}]
+      }
+    }
+    if {[dict exists $last_shifts $group] && $shift * [dict get $last_shifts $group] < 0} {
       set shift 0
     }
     dict set last_shifts $group $shift
+    lappend summary [format "%s %.0f/%.1f" $group $nominal $miss]
     set count [expr {max(0, [dict get $first delays] + $shift)}]
-    lappend summary [format "%s %.0f" $group $mean]
     if {$count == [dict get $first delays]} {
       continue
     }
@@ -662,11 +876,16 @@ for {set round 1} {$round <= $clock_trim_rounds} {incr round} {
       build [dict get $chains $key]
     }
   }
-  puts [format "clock: trim round %d, stage %.1f ps, means %s" $round $step [join $summary {, }]]
+  puts [format "clock: trim round %d, stage %.1f ps, nominal means / largest miss %s" $round $step [join $summary {, }]]
   if {!$changed} {
     break
   }
 }
+
+# sizes again on legal places
+detailed_placement
+estimate_parasitics -placement
+fine_pass
 
 # legal places; the trunk's own cells then stay where they are
 detailed_placement
@@ -711,10 +930,16 @@ foreach {label iterms} [list "hub registers" $hub_registers "core memories" $cor
     "link_clk" [tree_sinks $link_net] "apb_clk" [tree_sinks $apb_net]] {
   puts [format "clock:   %-14s min %6.1f mean %6.1f max %6.1f (%d pins)" $label {*}[spread $iterms] [llength $iterms]]
 }
+proc fine_sizes {chain} {
+  set names [lmap inst [lrange [chain_cells [dict get $chain name]] end-1 end] {
+    regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}
+  }]
+  return [join $names " and "]
+}
 dict for {key chain} $chains {
-  if {[string match hub_* $key]} {
-    puts [format "clock:   %-14s min %6.1f mean %6.1f max %6.1f (%d pins, %d stages)" $key {*}[spread [dict get $chain sinks]] \
-      [llength [dict get $chain sinks]] [dict get $chain delays]]
+  if {[dict get $chain target] eq "hub"} {
+    puts [format "clock:   %-14s min %6.1f mean %6.1f max %6.1f (%d pins, %d stages, %s)" $key {*}[spread [dict get $chain sinks]] \
+      [llength [dict get $chain sinks]] [dict get $chain delays] [fine_sizes $chain]]
   }
 }
 foreach name $branch_slices {
@@ -726,8 +951,9 @@ foreach name $branch_slices {
   foreach inst [dict get $branch hops] {
     set wire [expr {$wire + [net_length [[$inst findITerm A] getNet]]}]
   }
-  puts [format "clock:   %-9s pin %6.1f, sinks %6.1f with the slice's %.0f, %d buffers, %.1f um of hops" $name \
-    [arrival $pin] [expr {[arrival $pin] + $clock_slice_insertion}] $clock_slice_insertion $count $wire]
+  puts [format "clock:   %-9s pin %6.1f, sinks %6.1f to %6.1f with the slice's %.0f to %.0f, %d buffers, %.1f um of hops, %s" \
+    $name [arrival $pin] [expr {[arrival $pin] + $slice_shortest}] [expr {[arrival $pin] + $slice_longest}] $slice_shortest \
+    $slice_longest $count $wire [fine_sizes [dict get $chains branch_$name]]]
 }
 puts "clock: $trunk_cells trunk cells"
 
@@ -743,9 +969,9 @@ foreach {label iterms} [list "hub registers" $hub_registers "memories" [concat $
 }
 foreach name $branch_slices {
   leg_estimate [dict get $chains branch_$name leg]
-  set sinks [expr {[arrival [dict get $branch_cells $name pin]] + $clock_slice_insertion}]
-  if {$sinks < $window_low || $sinks > $window_high} {
-    lappend outside [format "%s sinks %.1f" $name $sinks]
+  set pin [arrival [dict get $branch_cells $name pin]]
+  if {$pin + $slice_shortest < $window_low || $pin + $slice_longest > $window_high} {
+    lappend outside [format "%s sinks %.1f to %.1f" $name [expr {$pin + $slice_shortest}] [expr {$pin + $slice_longest}]]
   }
 }
 if {[llength $outside] > 0} {

@@ -1,12 +1,10 @@
 # arrival window of every core_clk sink at SS without derate, in ps
 set clock_sink_window {515 560}
 
-# insertion of the slice's own tree from its clk pin to its sinks, in ps; the slice pins aim at the
-# window's middle less this figure, so it must follow the routed slice. the signed-off slice's sinks
-# arrive 132 to 155 ps after its pin at SS without derate (mean 141), against 171 from an earlier
-# slice, which left slices 4 to 6 up to 33 ps under the window. 150 keeps their first sinks in it and
-# the slices' outputs into the hub about 9 ps earlier than the middle would
-set clock_slice_insertion 150
+# insertion of the slice's own tree from its clk pin to its sinks at SS without derate, in ps, as
+# the signed-off slice's shortest and longest; the slice pins aim at the middle of the window less
+# this range (383 to 405 ps), so it must follow the routed slice
+set clock_slice_insertion {132 155}
 
 # root buffer at the inside corner, which drives the nine gates and the hub's delay chains
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -21,8 +19,6 @@ set clock_trim_rounds 6
 set clock_chain_hop 60.0
 set clock_chain_pitch 3.0
 set clock_chain_repeater BUFx12f_ASAP7_75t_L
-# a chain is changed only when its sinks are off by more than this many stages
-set clock_trim_dead_band 0.4
 
 # branches: hops of about 100 um between equal buffers, the last of which drives the slice pin
 set clock_branch_buffer BUFx12f_ASAP7_75t_L
@@ -59,3 +55,28 @@ set clock_memory_delays 18
 set clock_tap_driver BUFx8_ASAP7_75t_L
 # stage delay to trim by while no chain has a stage to measure it on, in ps
 set clock_delay_step 18.0
+
+# fine trim below one stage: the last delay buffer and the driver of every chain take the pair of
+# sizes that brings its sinks nearest the goal. in this kit the sizes do not order by delay
+# (BUFx12f is faster than BUFx16f and BUFx24, BUFx6f than BUFx8), so each pair is timed
+set clock_fine_delay_buffers {BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_fine_drivers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# a chain whose best pair leaves it further than this from the goal, in ps, moves by a stage
+set clock_fine_tolerance 3.0
+# a driver size may not slow the edge at its load past this, in ps at SS, or past the nominal size's
+# where that is slower; a branch's first hop keeps at least the edge of its BUFx12f, since a BUFx8
+# there left 61.5 ps at TT on placement estimates
+set clock_fine_slew 30.0
+
+# leaves of a hub region: the tree builder joins its last level to the leaves with wires of very
+# different length, and one 80 um region spread 31 ps on that alone. a leaf earlier than the
+# region's latest by more than the gap, in ps, gets a delay buffer, and the delay buffer takes one
+# of the fine trim's sizes and the leaf one of those below; together they move a leaf of 20
+# registers by 6 to 18 ps
+set clock_leaf_gap 5.0
+set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# slowest edge at a register clock pin that a leaf size may give, in ps at SS without derate
+set clock_leaf_slew 45.0
