@@ -27,12 +27,13 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = layout.top_cell()
 
-# cell and macro outlines, then the grid's upper metals and the pins
-colours = {"OUTLINE": 0x909090, "M5": 0xe08000, "M6": 0xa040c0, "M7": 0xc02020,
-           "M8": 0x208080, "M9": 0x606000}
+# cell and macro outlines, M6, M7 and the pins. M5 and the supply's M8 and M9, whose straps stand
+# 5.4 um apart at the top, would cover everything under them
+colours = {"OUTLINE": 0x909090, "M6": 0xa040c0, "M7": 0xc02020}
 for info_index in layout.layer_indexes():
     info = layout.get_info(info_index)
-    if info.name not in colours and not info.name.endswith(".PIN"):
+    pin = info.name.endswith(".PIN") and info.name.split(".")[0] not in ("M8", "M9")
+    if info.name not in colours and not pin:
         continue
     colour = colours.get(info.name, 0x2040ff)
     node = lay.LayerProperties()
