@@ -285,13 +285,13 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
    * - top-strip-feed
      - top
      - 090e434 (RTL 094eccc)
-     - global route
-     - 48,328
-     - +14.7
-     - 0.0
-     - +11.6
+     - detailed route, ECO, final (sign-off's figures)
+     - 200,844 with fill
+     - -3.5
+     - -3.5
+     - +4.9 (ECO's own)
      - 0
-     -
+     - 0
      - 152,539
      - `top-closure`_
 

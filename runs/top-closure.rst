@@ -96,3 +96,36 @@ hold WNS at FF, global route   not reached       +11.6 ps
 ============================== ================= =================
 
 The tree stage's worst setup path in ``rampion_s`` runs from the input port lwb_valid, whose budget follows the port registers' mean arrival, and repair at global route took it back above zero. At global route electrical repair added 2,141 buffers on 1,177 nets (1,283 slew misses, the slice inputs among them), setup repair left 535 endpoints under its 80 ps margin with the worst at +19.8 ps, and hold repair added 954 buffers. The stage took 59 minutes. The long strip's M4 and M6 still carry 70 to 75% of their raw tracks from x = 150 to 230 um (scripts/route_usage.py), but no column of it overflows.
+
+Routed top
+----------
+
+``rampion_s`` was routed in detail with 8 threads in 84 minutes and 8 iterations (12,320, 1,984, 1,222, 67, 41, 37, 37, then no violations). On the flow's own extraction it read -3.2 ps setup at SS, +16.3 ps hold at SS and -3.7 ps at FF, with 7 pins over the ECO's 310 ps slew target. The ECO stage (49 minutes) added or resized 15 cells, rerouted 30 nets with no violations, and left -3.5 ps setup, +4.9 ps hold at FF and 4 pins over 310 ps in its own reading. The final database holds 200,844 instances, fill and taps included.
+
+``runs/top-final.png`` is drawn from its final DEF: cell pins in blue, M6 in purple and M7 in red, without M5 and the supply's M8 and M9, whose straps would cover the rest. The M6 bundle of the long leg leaves the hub through the strip's mouth, and the short leg's buses run up over S4 to S6 on M7.
+
+Sign-off and own checks on the routed top
+-----------------------------------------
+
+Sign-off's whole run (``signoff run signoff/rampion.toml --record -j 7``) was started on this layout, and its drc group had not finished when this was written, so the run is neither finished nor recorded. Its other groups read:
+
+============ ====== ===========================================================================
+group        result figure or reason
+============ ====== ===========================================================================
+slack        open   setup -3.5 ps at SS in func, u_control.cfg_age_max[5] to slice_age_max[29]
+electrical   open   3 pins over 320 ps at SS, worst wire20304/A 369.7 ps
+ir           open   VSS 2.54% (17.7 mV at clock_trim_u_slice5_4, by the gate cluster), VDD passes
+structure    fail   only its pending row, no longer needed
+crossings    fail   only its pending row, no longer needed
+lvs          fail   only its pending row, no longer needed
+clocks       fail   only its pending row, no longer needed
+routing      fail   only its pending row, no longer needed
+power        fail   only its pending row, no longer needed
+gatesim      fail   only its pending row, no longer needed
+others       pass   lock, size, placement, design, grid, parasitics, corners, equiv, coverage,
+                    constrained, exceptions, sdc, bench, macros, rtl, mutants
+============ ====== ===========================================================================
+
+The ground drop peaks at the trim chains of the gate cluster, at the strip's top rows, just inside the first column whose rails lost their feed. The three slew misses are long strip nets whose drivers the ECO stage had upsized, which does not cure the wire itself.
+
+The project's scripts on sign-off's netlists and parasitics of this layout: the top's scan flush passes (35 chains, 5,165 shift cycles at 10 ns). Flat timing reads -23.3 ps setup at SS in func into u_slice3/fill_in_slot[0] (2 endpoints), which the slice's views time as met, passes func at FF and hold everywhere, and in shift mode finds no path through the slices' pins, which it counts as a failure. The cause of that is not yet known. The clock table at SS, with the trunk built before 9fcc3de, has 20 misses: core_clk sinks at 474.9 to 568.4 ps, each slice's skew 53.9 to 54.8 ps against 45, port registers up to 42.6 ps from their mean, and with the 5% derate a latest arrival of 596.8 ps and a skew of 145.6 ps. The four-state run and the SLVT share had not finished.
