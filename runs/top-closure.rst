@@ -128,4 +128,4 @@ others       pass   lock, size, placement, design, grid, parasitics, corners, eq
 
 The ground drop peaks at the trim chains of the gate cluster, at the strip's top rows, just inside the first column whose rails lost their feed. The three slew misses are long strip nets whose drivers the ECO stage had upsized, which does not cure the wire itself.
 
-The project's scripts on sign-off's netlists and parasitics of this layout: the top's scan flush passes (35 chains, 5,165 shift cycles at 10 ns). Flat timing reads -23.3 ps setup at SS in func into u_slice3/fill_in_slot[0] (2 endpoints), which the slice's views time as met, passes func at FF and hold everywhere, and in shift mode finds no path through the slices' pins, which it counts as a failure. The cause of that is not yet known. The clock table at SS, with the trunk built before 9fcc3de, has 20 misses: core_clk sinks at 474.9 to 568.4 ps, each slice's skew 53.9 to 54.8 ps against 45, port registers up to 42.6 ps from their mean, and with the 5% derate a latest arrival of 596.8 ps and a skew of 145.6 ps. The four-state run and the SLVT share had not finished.
+The project's scripts on sign-off's netlists and parasitics of this layout: the top's scan flush passes (35 chains, 5,165 shift cycles at 10 ns). Flat timing reads -23.3 ps setup at SS in func into u_slice3/fill_in_slot[0] (2 endpoints), which the slice's views time as met, passes func at FF and hold everywhere, and in shift mode finds no path through the slices' pins, which it counts as a failure. The cause of that is not yet known. The clock table at SS, with the trunk built before 9fcc3de, has 20 misses: core_clk sinks at 474.9 to 568.4 ps, each slice's skew 53.9 to 54.8 ps against 45, port registers up to 42.6 ps from their mean, and with the 5% derate a latest arrival of 596.8 ps and a skew of 145.6 ps. The four-state run passes (1,812 samples over 373 core, 331 link and 33 apb edges, none unknown), and ``make cell-share`` reads 12.1% SLVT over the top and its eight slices (slice 12.7%, top 8.7%, without fill and taps) and 73.2% utilization over the L.

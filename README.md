@@ -33,7 +33,7 @@ Hold and slew misses left after routing are now mended on the routed database by
 | macros | 29 | 29 (16 x 256x128, 8 x 256x64, 5 x 64x64) | top synthesis, 62390d2 |
 | slice footprint | about 120 x 95 um, 53% | 131.3 x 95.0 um, 55.2% on the routed layout (sign-off's utilization) | slice sign-off, 07aa640 |
 | L outline | about 660 x 530 um | 721.9 x 548.6 um with 28 um and 20 um trunk strips | runs/top-closure |
-| SLVT share | at most 28% | slice 12.0% at global route and top 7.5% at placement (the flow's figures, with fill and taps counted); not measured on the routed top of 090e434 at this commit | `scripts/cell_share.py` |
+| SLVT share | at most 28% | 12.1% over the top and its eight slices (slice 12.7%, top 8.7%, fill and taps left out); the top's utilization over its L is 73.2% | `make cell-share` on the routed top of 090e434 |
 | slice power and drop | drop at most 3% per rail | 20.2 mW, 0.18% drop (sign-off) | slice sign-off, 07aa640 |
 | top drop | at most 2% (locked limit) | VDD within the limit, VSS 2.54% by the gate cluster (sign-off on the layout of 090e434); missed | runs/top-closure |
 | snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, `.ci/run` on a clean clone, 01b824e |
@@ -54,7 +54,7 @@ Hold and slew misses left after routing are now mended on the routed database by
 
 The top's whole run (`signoff run signoff/rampion.toml --record`) on the layout of 090e434 was still in its drc group at this commit, so it is neither finished nor recorded. Of its other groups, slack, electrical and ir are open as above, structure, crossings, lvs, clocks, routing, power and gatesim failed only because their pending rows were no longer needed (those rows are now removed), and the rest pass.
 
-Every open item is a row in `signoff/pending` with its figure. Of the project's own scripts, the slice's scan flush passes on its routed netlist (4 chains of 1,038, 1,038, 1,038 and 1,037 flops in 1,294 shift cycles at 10 ns), and the top's passes on the routed netlist of 090e434 (35 chains, 5,165 shift cycles at 10 ns). On that top flat timing fails (-23.3 ps setup at SS into u_slice3, and in shift mode it finds no path through the slices' pins, which it counts as a failure), and so does the clock table (20 misses at SS). The four-state run and the SLVT share had not finished on it at this commit.
+Every open item is a row in `signoff/pending` with its figure. Of the project's own scripts, the slice's scan flush passes on its routed netlist (4 chains of 1,038, 1,038, 1,038 and 1,037 flops in 1,294 shift cycles at 10 ns), and the top's passes on the routed netlist of 090e434 (35 chains, 5,165 shift cycles at 10 ns). On that top flat timing fails (-23.3 ps setup at SS into u_slice3, and in shift mode it finds no path through the slices' pins, which it counts as a failure), and so does the clock table (20 misses at SS). The four-state run passes on it (1,812 samples, none unknown), and the SLVT share is 12.1% over the top and its slices.
 
 Open, each with its figure in `signoff/pending` or above:
 
