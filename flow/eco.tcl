@@ -41,9 +41,9 @@ proc slew_pins {file} {
   return $names
 }
 
-proc setup_slack {pin} {
+proc setup_slack {pin {relation -through}} {
   set slack 1e30
-  foreach path [find_timing_paths -through $pin -path_delay max -scenes SS -group_path_count 1] {
+  foreach path [find_timing_paths $relation $pin -path_delay max -scenes SS -group_path_count 1] {
     set slack [expr {min($slack, 1e12 * [$path slack])}]
   }
   return $slack
@@ -66,6 +66,94 @@ proc find_iterm {name} {
     return NULL
   }
   return [sta::sta_to_db_pin $pin]
+}
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# halfway between the driver and its loads where that is clear of the blocks, else beside the loads
+proc repeater_location {net driver} {
+  global blocks dbu
+  set count 0
+  set loads_x 0.0
+  set loads_y 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lassign [pin_location $iterm] x y
+      set loads_x [expr {$loads_x + $x}]
+      set loads_y [expr {$loads_y + $y}]
+      incr count
+    }
+  }
+  set loads_x [expr {$loads_x / $count}]
+  set loads_y [expr {$loads_y / $count}]
+  lassign [pin_location $driver] x y
+  set x [expr {($x + $loads_x) / 2}]
+  set y [expr {($y + $loads_y) / 2}]
+  foreach box $blocks {
+    if {[$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax] && [$box yMin] <= $y * $dbu && $y * $dbu <= [$box yMax]} {
+      return [list $loads_x $loads_y]
+    }
+  }
+  return [list $x $y]
+}
+
+proc hold_slack {pin} {
+  global corners
+  set slack 1e30
+  foreach corner $corners {
+    foreach path [find_timing_paths -through $pin -path_delay min -scenes $corner -group_path_count 1] {
+      set slack [expr {min($slack, 1e12 * [$path slack])}]
+    }
+  }
+  return $slack
+}
+
+# the same function in a larger size or a faster flavour with the same pins, smallest step first
+proc faster_masters {master} {
+  global eco_flavours dont_use
+  set name [$master getName]
+  if {![regexp {^(\w+?)x(\d+)f?_ASAP7_75t_(\w+)$} $name -> base size flavour]} {
+    return {}
+  }
+  set rank [lsearch $eco_flavours $flavour]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set other_name [$other getName]
+      if {$other_name eq $name || ![regexp {^(\w+?)x(\d+)f?_ASAP7_75t_(\w+)$} $other_name -> other_base other_size other_flavour]} {
+        continue
+      }
+      if {$other_base ne $base || $other_size < $size || [lsearch $eco_flavours $other_flavour] < $rank} {
+        continue
+      }
+      if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} {
+        continue
+      }
+      set barred [expr {[get_lib_cells -quiet */$other_name] eq ""}]
+      foreach pattern $dont_use {
+        if {[string match $pattern $other_name]} {
+          set barred 1
+        }
+      }
+      if {!$barred} {
+        lappend found [list $other_size [lsearch $eco_flavours $other_flavour] $other_name]
+      }
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
 }
 
 proc eco_summary {stage} {
@@ -94,14 +182,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the strips between the blocks and the die edge are obstructed while the global router runs, since
+# a net routed there runs on M2 alone. a region adjustment there left the routes in the strip. the
+# obstructions go before the detailed route, which would otherwise rip up the untouched wires in them
+set die [$block getDieArea]
+set strip [expr {round($eco_edge_strip * $dbu)}]
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blocks [$inst getBBox]
+  }
+}
+set obstructions {}
+foreach box $blocks {
+  set gaps {}
+  if {[$box yMin] > [$die yMin] && [$box yMin] - [$die yMin] < $strip} {
+    lappend gaps [list [$box xMin] [$die yMin] [$box xMax] [expr {[$box yMin] + $strip}]]
+  }
+  if {[$die yMax] > [$box yMax] && [$die yMax] - [$box yMax] < $strip} {
+    lappend gaps [list [$box xMin] [expr {[$box yMax] - $strip}] [$box xMax] [$die yMax]]
+  }
+  if {[$box xMin] > [$die xMin] && [$box xMin] - [$die xMin] < $strip} {
+    lappend gaps [list [$die xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]]
+  }
+  if {[$die xMax] > [$box xMax] && [$die xMax] - [$box xMax] < $strip} {
+    lappend gaps [list [expr {[$box xMax] - $strip}] [$box yMin] [$die xMax] [$box yMax]]
+  }
+  foreach gap $gaps {
+    puts "eco: strip [lmap value $gap {expr {$value / double($dbu)}}] obstructed for the global route"
+    foreach layer $eco_strip_layers {
+      lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$gap]
+    }
+  }
+}
+
 remove_fillers
 global_route -start_incremental
 set resized {}
 set skipped {}
 set count 0
 
-# slew: upsize weak buffers, buffer any other driver. a net split by a new buffer keeps no true
-# parasitics in this session, so later rounds only step the upsized buffers further
+# slew: upsize weak buffers, split the long nets of strong ones by a repeater, buffer any other
+# driver. a net split by a new buffer keeps no true parasitics in this session, so later rounds only
+# take the upsized buffers further
 for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
   set nets {}
   foreach name [slew_pins $out/reports/eco_slew_$round.rpt] {
@@ -123,6 +246,24 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
     set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
     if {[regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} $master -> size flavour]} {
       set strength [lsearch $eco_buffer_sizes $size]
+
+      # a strong buffer on a long net gets a repeater
+      if {$strength >= [lsearch $eco_buffer_sizes $eco_repeater_from] && [net_span $net] >= $eco_long_net} {
+        set slack [setup_slack [get_pins [$driver getName]]]
+        if {$slack < $eco_slew_setup_guard} {
+          puts [format "eco slew: %s left, setup %.1f ps" $net_name $slack]
+          lappend skipped "slew $net_name"
+          continue
+        }
+        set location [repeater_location $net $driver]
+        incr count
+        incr edits
+        puts [format "eco slew: repeater at %.1f %.1f on %s, %.0f um, setup %.1f ps" {*}$location $net_name \
+          [net_span $net] $slack]
+        insert_buffer -net [get_nets $net_name] -buffer_cell $eco_repeater_cell -location $location \
+          -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
+        continue
+      }
       set target ""
       foreach rung $eco_buffer_ladder {
         if {[lsearch $eco_buffer_sizes $rung] > $strength} {
@@ -164,6 +305,107 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
     puts [format "eco slew: %s behind the driver of %s, setup %.1f ps" $eco_slew_buffer $net_name $slack]
     insert_buffer -net [get_nets $net_name] -buffer_cell $eco_slew_buffer -location $location \
       -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+  }
+  if {$edits == 0} {
+    break
+  }
+}
+
+# setup: faster sizes or flavours on the worst path of each small miss at SS, one cell at a time.
+# the registers and the clock tree stay as they are. a change must speed the endpoint, leave the
+# paths through the cell's inputs no worse and keep hold in margin at both corners
+set faster {}
+for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $eco_setup_target] {
+    dict set ends [get_full_name [$path pin]] [list [$path pin] [expr {1e12 * [$path slack]}]]
+  }
+  puts "eco setup round $round: [dict size $ends] endpoints under $eco_setup_target ps"
+  set edits 0
+  dict for {end_name entry} $ends {
+    lassign $entry end_pin slack
+    if {$slack < -$eco_setup_reach} {
+      puts [format "eco setup: %s left at %.1f ps" $end_name $slack]
+      lappend skipped "setup $end_name"
+      continue
+    }
+    set path [[lindex [find_timing_paths -to $end_pin -path_delay max -scenes SS -sort_by_slack -group_path_count 1] 0] path]
+    set start [[$path start_path] pin]
+    set stages {}
+    foreach pin [$path pins] {
+      if {$pin eq $start} {
+        break
+      }
+      if {[$pin is_driver] && ![$pin is_top_level_port]} {
+        lappend stages $pin
+      }
+    }
+    foreach output_pin $stages {
+      set now [setup_slack $end_pin -to]
+      if {$now >= $eco_setup_target} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [$output_pin instance]]
+      set inst_name [$inst getName]
+      set clocked 0
+      set outputs 0
+      set feeders {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        if {[$net getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+        if {[$iterm isOutputSignal]} {
+          incr outputs
+        } elseif {[$iterm isInputSignal]} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend feeders [get_pins [$other getName]]
+            }
+          }
+        }
+      }
+      if {$clocked || $outputs != 1 || [[$inst getMaster] isBlock] || [hold_slack $output_pin] < $eco_hold_margin} {
+        continue
+      }
+      set floors {}
+      foreach feeder $feeders {
+        lappend floors [expr {min([setup_slack $feeder], $eco_setup_target)}]
+      }
+      set original [[$inst getMaster] getName]
+      if {![dict exists $faster $original]} {
+        dict set faster $original [faster_masters [$inst getMaster]]
+      }
+      set best ""
+      set best_slack $now
+      foreach candidate [dict get $faster $original] {
+        replace_cell [$output_pin instance] $candidate
+        set trial [setup_slack $end_pin -to]
+        if {$trial < $best_slack + 0.5 || [hold_slack $output_pin] < $eco_hold_margin} {
+          continue
+        }
+        set kept 1
+        foreach feeder $feeders floor $floors {
+          if {[setup_slack $feeder] < $floor - 0.1} {
+            set kept 0
+          }
+        }
+        if {$kept} {
+          set best $candidate
+          set best_slack $trial
+        }
+      }
+      replace_cell [$output_pin instance] [expr {$best eq "" ? $original : $best}]
+      if {$best ne ""} {
+        puts [format "eco setup: %s %s to %s, %s %.1f to %.1f ps" $inst_name $original $best $end_name $now $best_slack]
+        dict set resized $inst_name 1
+        incr edits
+      }
+    }
   }
   if {$edits == 0} {
     break
@@ -250,6 +492,9 @@ dict for {name net} $rerouted {
 }
 puts "eco: [dict size $rerouted] nets to route"
 global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 write_db $out/5_3_eco_grt.odb
 
 # an ECO route can stop on a pin without access (DRT-1231) on nets it did not touch; their wires go

@@ -294,6 +294,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `top-closure`_
+   * - top-strip-feed-eco
+     - top
+     - uncommitted (rampion_s of 090e434, flow/eco.tcl with repeaters and setup sizing)
+     - ECO on the routed database, final
+     - 12 added, 4 resized
+     - +6.0
+     - 0.0
+     - +5.3
+     -
+     - 0
+     - 152,539
+     - `top-eco`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

@@ -16,3 +16,27 @@ set eco_buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 
 set eco_buffer_ladder {BUFx6f BUFx12f BUFx16f}
 set eco_slew_buffer BUFx6f_ASAP7_75t_L
 set eco_slew_rounds 3
+
+# a buffer of BUFx12f or more whose net spans this much (um, half perimeter) gets a repeater, since
+# its slew comes from the wire. three nets of the routed top crossed slice 0 in the 0.54 um strip
+# between the slice and the die edge, 134 um of M2 at 5.2 kohm, and BUFx12f to BUFx16f took 5 ps
+# off a 370 ps slew there
+set eco_repeater_from BUFx12f
+set eco_long_net 100
+set eco_repeater_cell BUFx6f_ASAP7_75t_R
+
+# a strip narrower than this (um) between a block and the die edge is obstructed for the global
+# router, so that the long half of a split net goes over the block on M6 or M7. the obstruction
+# reaches as far into the block, since a slice's own obstruction starts 0.25 um inside its edge,
+# and leaves M5 open for the slices' pins along that edge
+set eco_edge_strip 2
+set eco_strip_layers {M2 M3 M4}
+
+# a setup miss at SS of up to eco_setup_reach (ps) is mended by faster sizes or flavours on its worst
+# path until it keeps eco_setup_target, which covers the reroute of the resized cells' nets
+set eco_setup_reach 20
+set eco_setup_target 5
+set eco_setup_rounds 3
+
+# flavours from slow to fast
+set eco_flavours {L R SL}

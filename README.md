@@ -58,7 +58,7 @@ Every open item is a row in `signoff/pending` with its figure. Of the project's 
 
 Open, each with its figure in `signoff/pending` or above:
 
-* the top's setup (-3.5 ps on one endpoint) and three long nets over the slew limit after the ECO stage, whose upsizing does not cure a long wire;
+* the top's setup (-3.5 ps on one endpoint) and three long nets over the slew limit after the ECO stage of 090e434. The stage now also sizes cells on small setup misses and repeats long nets with the strips under the slices closed to the global router; on a copy of that routed top it read +6.0 ps setup and no slew miss in sign-off's slack, electrical and routing groups (run top-eco), and no rebuilt top has confirmed it yet;
 * the top's ground drop, 2.54% by the gate cluster at the inside corner, where the long strip's rails now meet the M5 straps every 10.8 um beyond the cluster;
 * flat timing: -23.3 ps into the far slice S3, which the slice's views read as met, and the shift mode's missing paths through the slices' pins, not yet explained;
 * the clock window on the routed top (474.9 to 568.4 ps, 54 ps inside each slice); the trunk of 9fcc3de closes it at the tree stage, and has not been routed;
