@@ -412,6 +412,87 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
   }
 }
 
+# setup by skew: a register whose input still misses after the sizing, by at most eco_setup_reach,
+# gets a delay cell ahead of its clock pin. the cell stays only where the endpoint gains, every path
+# that the register launches keeps eco_setup_target and hold at its inputs keeps the margin. on the
+# routed top a register at the die edge captured 122 ps earlier than the memory that fed it, behind
+# gates that were already of the fastest flavour. the trunk and the slices' pins stay as they are
+proc min_setup {pins} {
+  set slack 1e30
+  foreach pin $pins {
+    set slack [expr {min($slack, [setup_slack $pin])}]
+  }
+  return $slack
+}
+proc min_hold {pins} {
+  set slack 1e30
+  foreach pin $pins {
+    set slack [expr {min($slack, [hold_slack $pin])}]
+  }
+  return $slack
+}
+set skews {}
+foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $eco_setup_target] {
+  set end_name [get_full_name [$path pin]]
+  set slack [expr {1e12 * [$path slack]}]
+  set iterm [find_iterm $end_name]
+  if {$slack < -$eco_setup_reach || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set clock_iterm NULL
+  set launches {}
+  set inputs {}
+  foreach other [$inst getITerms] {
+    set net [$other getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set direction [[$other getMTerm] getIoType]
+    if {[$net getSigType] eq "CLOCK" && $direction eq "INPUT"} {
+      set clock_iterm $other
+    } elseif {$direction eq "OUTPUT"} {
+      lappend launches [get_pins [$other getName]]
+    } elseif {$direction eq "INPUT"} {
+      lappend inputs [get_pins [$other getName]]
+    }
+  }
+  if {$clock_iterm eq "NULL" || [dict exists $skews [$inst getName]]} {
+    continue
+  }
+  incr count
+  set cell_name eco_skew_$count
+  insert_buffer -load_pins [get_pins [$clock_iterm getName]] -buffer_cell $eco_skew_cell \
+    -location [pin_location $clock_iterm] -buffer_name $cell_name -net_name eco_skew_net_$count
+  # the buffer's name as the resizer gave it, from the clock pin's new driver
+  set clock_net [$clock_iterm getNet]
+  set buffer NULL
+  foreach other [$clock_net getITerms] {
+    if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+      set buffer [$other getInst]
+    }
+  }
+  if {$buffer eq "NULL" || [[$buffer getMaster] getName] ne $eco_skew_cell} {
+    error "eco skew: no $eco_skew_cell drives [$clock_iterm getName] after the insertion"
+  }
+  set cell_name [$buffer getName]
+  $clock_net setSigType CLOCK
+  set after [setup_slack [get_pins $end_name] -to]
+  set launched [min_setup $launches]
+  set hold [min_hold $inputs]
+  if {$after < $slack + 1 || $launched < $eco_setup_target || $hold < $eco_hold_margin} {
+    remove_buffers [get_cells $cell_name]
+    puts [format "eco skew: %s left at %.1f ps, with the cell %.1f ps, launched paths %.1f ps, hold %.1f ps" \
+      $end_name $slack $after $launched $hold]
+    lappend skipped "skew $end_name"
+    continue
+  }
+  dict set skews [$inst getName] 1
+  puts [format "eco skew: %s ahead of %s, %s %.1f to %.1f ps, launched paths %.1f ps, hold %.1f ps" \
+    $eco_skew_cell [$clock_iterm getName] $end_name $slack $after $launched $hold]
+}
+
 # hold: a delay cell ahead of each load pin short of the margin at either corner
 for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
   set ends {}

@@ -130,6 +130,24 @@ if {[regexp {(Warning|Error)[^\n]*} $messages warning]} {
   error "constraints: $warning"
 }
 set_propagated_clock [all_clocks]
+
+# shift mode holds the clock gates open through their SE pins. the kit's gate model gives its clock
+# arc under a known SE for the falling edge alone, and the timer, with SE known, drops the arc without
+# a condition that carries both edges: every register behind a gate, the eight slices' among them,
+# then sees no rising clock, and no path into or out of a slice is timed. SE is left undecided on the
+# gates, which keeps that arc; an open gate passes the clock either way
+if {$mode eq "shift"} {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  if {[llength $gates] == 0} {
+    error "shift: no clock gate found"
+  }
+  # the timer notes for each gate (Warning 1521) that SE now differs from the value scan_en gives it.
+  # should the arc stay dropped, the crossings below find no path and the check fails
+  foreach gate $gates {
+    set_logic_dc [get_pins [get_full_name $gate]/SE]
+  }
+  puts "shift: SE left undecided on [llength $gates] clock gates"
+}
 puts "loaded after [expr {[clock seconds] - $start}] s"
 
 if {[info exists checks_load_only]} {

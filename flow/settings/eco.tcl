@@ -40,3 +40,6 @@ set eco_setup_rounds 3
 
 # flavours from slow to fast
 set eco_flavours {L R SL}
+
+# a register that still misses after the sizing may capture later by this cell ahead of its clock pin
+set eco_skew_cell BUFx2_ASAP7_75t_R
