@@ -224,7 +224,7 @@ foreach inst [$block getInsts] {
 # placer's regions cannot take clusters this small (GPL-0304). cells stand apart by the placement
 # padding of both neighbours, which the legality check counts, and by spacing sites more
 source $root/flow/settings/place.tcl
-proc place_in_rows {insts x_low x_high y_low y_high spacing from label} {
+proc place_in_rows {insts x_low x_high y_low y_high spacing from label {keep_out {}}} {
   global place_padding site_width
   set block [ord::get_db_block]
   set x0 [micron $x_low]
@@ -243,6 +243,16 @@ proc place_in_rows {insts x_low x_high y_low y_high spacing from label} {
   set occupied {}
   foreach row $rows {
     dict set occupied [[$row getBBox] yMin] {}
+  }
+  # boxes in um that hold none of these cells
+  foreach area $keep_out {
+    lassign [lmap value $area {micron $value}] low_x low_y high_x high_y
+    foreach row $rows {
+      set row_low [[$row getBBox] yMin]
+      if {$low_y < [[$row getBBox] yMax] && $high_y > $row_low} {
+        dict lappend occupied $row_low [list $low_x $high_x]
+      }
+    }
   }
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -304,9 +314,14 @@ proc place_in_rows {insts x_low x_high y_low y_high spacing from label} {
   return $placed
 }
 
-# each enable register, its buffers and its gate go side by side in the rows of the root
+# each enable register, its buffers and its gate go side by side in the rows of the root. the long
+# leg's three outer rows stay free of them: the supply grid feeds the outer rail there by M3 bars
+# across the two outer rows and onto the third's edge, and a fixed gate under a bar fails the
+# legality check (DPL-0010, seen on both rows next to the bars)
+set outer_row_top [expr {$row_height * floor($hub_height / $row_height + 1e-6)}]
 set root_cells [place_in_rows [concat {*}$root_groups] [expr {$hub_width - $top_gate_root_inset}] \
-  [expr {$hub_width + $top_gate_root_width}] [expr {$hub_height - $top_gate_root_height}] $hub_height 0 top "gate root"]
+  [expr {$hub_width + $top_gate_root_width}] [expr {$hub_height - $top_gate_root_height}] $hub_height 0 top "gate root" \
+  [list [list $hub_width [expr {$outer_row_top - 3 * $row_height}] [expr {$hub_width + $top_gate_root_width}] $outer_row_top]]]
 puts "gate root: [llength $root_groups] gates, $root_cells cells"
 
 # device snoop channel

@@ -105,6 +105,82 @@ if {$removed == 0} {
 }
 puts "long strip feed: $removed vias and pads removed beyond x [expr {$feed_start / $dbu}] um"
 
+# outer rail of the long leg
+# the notch corner is off the row grid, so the long leg's last row ends just above the core's edge
+# there, and beside the corner the hub's M5 ports stand on that edge. pdngen stops the M5 straps
+# short of the ports and lands that row's outer rail on none of them, so the rail was fed only along
+# itself from the vertical leg: the routed tops before this change dropped 2.54% (VSS) on it beside the gate
+# cluster (runs/top-closure). where the same net's rail two rows down has a stack and the outer rail
+# has none, the outer rail gets the stack's lower vias and an M3 bar down to the stack's M3 pad; the
+# bar stands on an M3 track that the stacks on every rail already close
+proc rail_boxes {net y_center x_min} {
+  # vias from M1 to M5 and the M3 and M4 pads between them, centred on one rail beyond x_min
+  set found {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {([$box yMin] + [$box yMax]) / 2 != $y_center || ([$box xMin] + [$box xMax]) / 2 < $x_min} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        set bottom [[$via getBottomLayer] getName]
+        if {[lsearch {M1 M2 M3 M4} $bottom] >= 0} {
+          lappend found [list $swire $box via $via $bottom]
+        }
+      } elseif {[lsearch {M3 M4} [[$box getTechLayer] getName]] >= 0} {
+        lappend found [list $swire $box pad [$box getTechLayer] [[$box getTechLayer] getName]]
+      }
+    }
+  }
+  return $found
+}
+set row [expr {round($row_height * $dbu)}]
+set leg_x [expr {round($hub_width * $dbu)}]
+set edge_y [expr {round($hub_height * $dbu)}]
+set added 0
+set bars 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set outer -1
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box xMax] > $leg_x &&
+          [$box getDX] > [$box getDY]} {
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y < $edge_y && $y > $outer} {
+          set outer $y
+        }
+      }
+    }
+  }
+  if {$outer < 0} {
+    error "outer rail: no [$net getName] rail in the long leg"
+  }
+  set have {}
+  foreach item [rail_boxes $net $outer $leg_x] {
+    lassign $item swire box kind shape layer
+    dict set have [list $layer [expr {([$box xMin] + [$box xMax]) / 2}]] 1
+  }
+  foreach item [rail_boxes $net [expr {$outer - 2 * $row}] $leg_x] {
+    lassign $item swire box kind shape layer
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[dict exists $have [list M3 $x]]} {
+      continue
+    }
+    if {$kind eq "via" && [lsearch {M1 M2} $layer] >= 0 && ![dict exists $have [list $layer $x]]} {
+      lassign [$box getViaXY] via_x via_y
+      odb::dbSBox_create $swire $shape $via_x [expr {$via_y + 2 * $row}] STRIPE
+      incr added
+    } elseif {$kind eq "pad" && $layer eq "M3"} {
+      odb::dbSBox_create $swire $shape [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMax] + 2 * $row}] STRIPE
+      incr bars
+    }
+  }
+}
+puts "outer rail: $added vias and $bars M3 bars added"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
