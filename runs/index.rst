@@ -306,6 +306,30 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `top-eco`_
+   * - top-trunk-trim
+     - top
+     - 2dc9983 (RTL 094eccc, trunk of 9fcc3de on the placement of top-strip-feed)
+     - detailed route, ECO, final, sign-off's whole run (recorded)
+     - 201,262 with fill
+     - -8.4
+     - -8.4
+     - +5.6 (sign-off's)
+     - 0
+     - 0
+     - 152,539
+     - `top-closure`_
+   * - top-outer-rail
+     - top
+     - 6366ef8 (RTL 094eccc)
+     - global route, stopped in hold repair
+     - 44,847 (tree)
+     - -3.8 (tree)
+     - -3.8 (tree)
+     - +7.1 (tree)
+     - 28
+     -
+     - 152,539
+     - `top-closure`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

@@ -129,3 +129,83 @@ others       pass   lock, size, placement, design, grid, parasitics, corners, eq
 The ground drop peaks at the trim chains of the gate cluster, at the strip's top rows, just inside the first column whose rails lost their feed. The three slew misses are long strip nets whose drivers the ECO stage had upsized, which does not cure the wire itself.
 
 The project's scripts on sign-off's netlists and parasitics of this layout: the top's scan flush passes (35 chains, 5,165 shift cycles at 10 ns). Flat timing reads -23.3 ps setup at SS in func into u_slice3/fill_in_slot[0] (2 endpoints), which the slice's views time as met, passes func at FF and hold everywhere, and in shift mode finds no path through the slices' pins, which it counts as a failure. The cause of that is not yet known. The clock table at SS, with the trunk built before 9fcc3de, has 20 misses: core_clk sinks at 474.9 to 568.4 ps, each slice's skew 53.9 to 54.8 ps against 45, port registers up to 42.6 ps from their mean, and with the 5% derate a latest arrival of 596.8 ps and a skew of 145.6 ps. The four-state run passes (1,812 samples over 373 core, 331 link and 33 apb edges, none unknown), and ``make cell-share`` reads 12.1% SLVT over the top and its eight slices (slice 12.7%, top 8.7%, without fill and taps) and 73.2% utilization over the L.
+
+Routed top with the trimmed trunk
+---------------------------------
+
+``rampion_t`` takes the placement of ``rampion_s`` through the trunk of 9fcc3de (chains trimmed below a stage by sizes, hub regions' leaves balanced). All its stages ran with 8 threads.
+
+================================ ================= =================
+figure                           rampion_s         rampion_t
+================================ ================= =================
+setup WNS at SS, tree            -11.4 ps          -3.3 ps
+hold WNS at FF, tree             +9.7 ps           +7.3 ps
+hub registers at SS, tree        527 to 566 ps     530.6 to 542.1 ps
+slice pins at SS, tree           388 to 405 ps     393.0 to 397.0 ps
+overflow, global route           0 (11 rounds)     0
+setup / hold WNS, global route   +14.7 / +11.6 ps  +10.7 / +12.8 ps
+detailed route                   8 iterations,     7 iterations,
+                                 84 min            72 min
+ECO stage in (setup SS, hold FF) -3.2 / -3.7 ps    -9.0 / -1.2 ps
+ECO stage out                    -3.5 / +4.9 ps    -8.4 / +5.6 ps
+================================ ================= =================
+
+The detailed router's iterations on ``rampion_t`` read 12,813, 1,822, 1,168, 20, 6, 6 and then no violations. Its ECO stage (flow of 2dc9983, 41 minutes) resized 44 cells, added 6, rerouted 132 nets with no violation, and ended with no pin over 310 ps. Its setup sizing lifted 36 endpoints, but the worst one, u_ingress.u_fifo.g_file[1].u_file/rdata_out[17] to snoop_reserved, stayed at -8.4 ps: the register stands at the top of the vertical leg (141.4, 509.2 um) and captures 122 ps before the register file that feeds it, behind an OR tree and three BUFx12f that are already SLVT.
+
+Sign-off's whole run on ``rampion_t``
+--------------------------------------
+
+``signoff run signoff/rampion.toml --record -j 7`` on the layout of ``rampion_t`` (2dc9983), with ``build/rampion`` pointing at it:
+
+============ ====== ===========================================================================
+group        result figure or reason
+============ ====== ===========================================================================
+slack        open   setup -8.4 ps at SS in func, register file to snoop_reserved; hold passes
+ir           open   VSS 2.59% (18.2 mV at clock_trim_u_slice5_4), VDD passes
+levels       open   the slice's GDS was streamed again after the slice's own run had judged it
+record       fail   its pending row, no longer needed: the run wrote the top's first 19
+                    figures to runs/signoff.csv and so had none to compare
+drc          pass   803 of the die's 4,015 windows; 234,800 markers in 19 rules that stock
+                    blocks break too are not judged (124 minutes)
+electrical   pass   no pin over the slew limit (the ECO stage's repeaters and sizes)
+others       pass   lock, size, placement, structure, design, crossings, parasitics, corners,
+                    grid, lvs, equiv, rtl, clocks, constrained, exceptions, sdc, bench,
+                    power (84.9 mW), coverage, macros, routing, gatesim, mutants, goals
+n/a                 frozen, antenna, rebuilt, faults
+============ ====== ===========================================================================
+
+The run is the first whole run of the top that finished. Its verdict is SIGNOFF FAIL, on the record check alone: the row that had kept record open before any top figure existed should have been removed before the run. Without it the run would have been open on slack, ir and levels. The row is now removed. The slice's whole run was then repeated on its current GDS (SIGNOFF PASS, 27 checks, recorded; its bench figures are now the current top's, 11 and 13 cycles and 20.5 mW), and the top's levels check passes on it (``--only levels``, not recorded).
+
+The project's scripts on sign-off's netlists and parasitics of this layout:
+
+* flat timing (with the shift-mode change of 8de376c): func at SS -8.4 ps setup (the same endpoint) and -2.0 ps hold from u_slice1/rsp_slot[0] into u_egress.g_staging[1].u_staging.tail_data[39]; into the slices +16.0 ps setup (u_slice3/fill_in_slot[1], where ``rampion_s`` read -23.3 ps); func and shift at FF pass; shift at SS +527.8 ps setup, and the same -2.0 ps hold, which the slice's views time as met in sign-off's slack;
+* the clock table (19 misses at SS, 1 at FF): core_clk sinks at 471.6 to 569.9 ps against 515 to 560 (hub 471.6 to 569.9, slices 479.6 to 564.5), each slice's skew 53.0 to 55.0 ps against 45, port registers 22.1 ps from their mean (passes), link_clk 188.9 ps (passes); with the 5% derate each slice's skew 103.7 to 108.4 ps against 80, the latest arrival 598.4 ps against 595 and the skew 150.4 ps against 100, and at FF the derated skew 105.2 ps against 100;
+* the top's scan flush passes (35 chains, 5,165 shift cycles at 10 ns), the four-state run passes (1,812 samples over 373 core, 331 link and 33 apb edges, none unknown), and ``make cell-share`` reads 12.1% SLVT over the top and its slices (top 9.0%, slice 12.7%, without taps and fill) and 73.2% utilization over the L.
+
+The hub's window at the tree stage (530.6 to 542.1 ps) did not survive routing: the routed hub reads 471.6 to 569.9 ps. The slices' own skew, 53 to 55 ps at SS here and 49.7 ps with derate in the slice's own sign-off, is the slice's tree and is not the top's to mend.
+
+Shift mode and the clock gates
+------------------------------
+
+Flat timing had found no path through the slices' pins in shift mode. The kit's ICGx1 gives its CLK to GCLK arc three times: once with no condition (both edges), and twice with conditions for the falling edge alone. In shift mode scan_en decides SE, the timer then takes the conditional arc that matches and drops the one without a condition, and so no rising edge reaches any register behind a gate, nor the slices' clock pins. In func mode SE is 0 and the enable is undecided, so the arc without a condition stays. A session of OpenSTA set up as sign-off times the top (the routed netlist, the slice's SS view, the SS parasitics and the shift SDC; outside the flow, uncommitted) finds no path in shift mode through u_slice0/scan_in[0], u_slice0/scan_out[0] or u_slice1/rsp_slot[0] and reports the first as an unconstrained endpoint; with SE undecided on the gates it finds each, with hold +193.5 ps into scan_in[0] and +32.5 ps through rsp_slot[0], where the flat netlists read -2.0 ps. Sign-off's constrained group passed in shift mode all the same.
+
+The flat timing script now leaves SE undecided on the nine gates in shift mode (set_logic_dc), which keeps that arc; an open gate passes the clock either way. With it the shift mode at SS times the crossings (above). The same lines in a copy of the top's shift SDC, run through sign-off's slack, sdc, constrained and exceptions groups (``--only``, not recorded, uncommitted copy), timed the crossings in slack too (it passed in shift mode), but left the nine gates' SE pins as unconstrained endpoints, with or without an input delay on scan_en and test_mode, since their only driver is constant; constrained then failed. The top's shift SDC is unchanged, so sign-off's shift-mode timing of the top still times no path into or out of a slice, and the flat script stands in for it (signoff/pending).
+
+ECO skew step
+-------------
+
+The ECO stage's setup sizing cannot mend a miss whose path is already of the fastest cells. The stage now (8de376c) puts a BUFx2 (RVT) ahead of the clock pin of a register whose input still misses by up to 20 ps after the sizing, and keeps it only where the endpoint gains at least 1 ps, every path that the register launches keeps 5 ps and hold at its inputs keeps 5 ps at both corners; otherwise the buffer is removed again. A dry run of the stage on ``rampion_t``'s routed database (the stage up to its hold step, without legalisation or routing, uncommitted copy of the script) put the buffer at snoop_reserved and read -9.0 to +10.6 ps there, +283.3 ps on its launched paths and +15.5 ps hold, and +5.2 ps setup over the whole top.
+
+Outer rail of the long leg
+--------------------------
+
+The ground drop of ``rampion_s`` and ``rampion_t`` (2.54% and 2.59% on VSS) sat on one rail. The notch corner (151.3, 123.04 um) is off the 0.27 um row grid, so the long leg's last row ends at 122.85 um, just above the core's edge at 122.77 um, and the hub's 163 M5 ports stand on that edge from x = 153.6 to 184.7 um. pdngen stopped the VSS straps there at 122.33 um, short of the ports, and landed the outer VSS rail on none of them, so the rail, which feeds the gate cluster's top row, drew its current along itself from the vertical leg's strap at x = 148 um. Beyond the ports (x = 185.8 um on) pdngen had taken the straps up to the rail.
+
+The grid (6366ef8) now gives the outer rail, wherever the same net's rail two rows down has a stack and the outer rail has none, that stack's V2 and an M3 bar down to the stack's M3 pad: four columns (x = 153.4, 158.8, 164.2 and 175.0 um). The bars stand on M3 tracks that the stacks on every rail already close. A fixed cell under a bar failed placement's legality check (DPL-0010, on the gates of slices 2, 4 and 6 and of the buffer in two tries), so the gate root keeps its cells out of the long leg's three outer rows; the gates now stand in the vertical leg's part of the root and the rows below.
+
+scripts/drop_estimate.tcl (every net at 20% activity, tree stage, SS; an estimate, not sign-off's workload) reads VSS 2.45% at clock_trim_u_slice5_4 (163.3, 122.85 um) on ``rampion_t`` and 1.53% at clock_root (151.0, 121.23 um) on ``rampion_u``, the top rebuilt from the floorplan with the new grid.
+
+Top with the fed outer rail
+---------------------------
+
+``rampion_u`` is the top rebuilt from the floorplan with the grid of 6366ef8, the flow otherwise that of ``rampion_t`` (its ECO stage would have been that of 8de376c), at 8 threads. Placement read -2.7 ps setup at SS, and the tree stage -3.8 ps setup and +7.1 ps hold at FF, with the hub's regions trimmed to means of 531 to 547 ps and the memories' to 535 to 553 ps at SS. Its first global route left an overflow of 28 after 15 rounds (M7 15, M6 12, M2 1), where ``rampion_t``'s had none; the congestion report names clock_branch_u_slice1's first net below the gate cluster (x = 156.8 um, y = 101.5 to 102.6 um). The root's gates now stand in the vertical leg's part of the root and lower, where ``rampion_t`` had some in the long leg's outer rows, but slice 1's trim chain and first branch buffer stand within 1 um of where they were, so the cause is not yet found. Setup repair took the stage from -104.5 to +15.0 ps. Hold repair (1,299 endpoints, worst -22.5 ps at a buffer bank's wd_in[17]) had not reported its first iteration after 50 minutes, where the whole stage of ``rampion_t`` took 69 minutes, and the run was stopped there, unrouted. A keep-out over the bars' columns alone, in place of the three outer rows, would leave the root's cells where ``rampion_t`` had them.

@@ -2,40 +2,38 @@
 
 Rampion-SRA is the device-side snoop response engine of a coherent-attach storage controller. It keeps a copy of the device cache's tags and line state, answers host snoops from that copy, parks the device's written-back dirty lines in a 16 KiB buffer and forwards them to the host, and passes snoops to lines that the device holds on to the device cache. It is built in ASAP7 at 1.125 GHz as one top level, `rampion`, and one hardened set slice, `rampion_slice`, placed eight times, with 29 SRAM macros.
 
-![routed top of 090e434: cell pins, M6 and M7](runs/top-final.png)
+![routed top of 2dc9983: cell pins, M6 and M7](runs/top-final.png)
 
 The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, resets, constraints, budgets) and `doc/interface.rst` (ports, registers and the outcome wherever requests meet). `doc/design_review.rst` keeps the review table and `doc/model.rst` the protocol models.
 
 ## Status
 
-The design is not signed off. The slice signs off: its whole run (`signoff run signoff/rampion_slice.toml --record`, layout of 07aa640) says SIGNOFF PASS with 27 checks, recorded in `runs/signoff.csv`. The top of the current RTL is routed with no violations (layout of 090e434). Its first whole sign-off run had passed or left open every group but drc, which was still running at this commit (see below and `signoff/pending`).
+The design is not signed off. The slice signs off: its whole run (`signoff run signoff/rampion_slice.toml --record`, layout of 07aa640, repeated at this commit on the GDS streamed again from the same database) says SIGNOFF PASS with 27 checks, recorded in `runs/signoff.csv`. The top of the current RTL is routed with no violations (layout of 2dc9983, build folder `rampion_t`), and its whole sign-off run finished and is recorded: drc, lvs, electrical and 23 other groups pass, slack (-8.4 ps on one endpoint), ir (VSS 2.59%) and levels were open, and the verdict is SIGNOFF FAIL on the record check alone, whose pending row was no longer needed (see below, runs/top-closure and `signoff/pending`). Levels passes since the slice's run was repeated (`--only levels`).
 
 Four RTL changes were made after the freeze, each with the run that called for it: each slice's reset copy stands on its own (57a45d0), the device snoop channel has a register stage in the top ahead of each slice's staging (260a0af), the slices' configuration copies follow the core copy one cycle later with no load enable (74f5976), and the crossbar's snoop and local request channels pass one register stage per leg (the commit after 8ff7c5f), which makes a snoop response 11 core cycles and the first dirty beat 13. The last three came from the top's timing (runs/top-pipeline), and their review rows are T1, T2 and C1 to C5 in `doc/design_review.rst`. The top with the leg stage is now routed (below). The bench was changed twice: to drive hsnp after the model call, around a Verilator 5.046 fault (67dbe47), and to hold lsnp low while every slice sends device snoops (260a0af).
 
-The top of the current RTL was laid out again in `build/rampion_s` (runs/top-closure). Its global route had overflowed by one track in every column of M5 straps across the long strip and where the short strip's buses enter the hub beside the register files. With the long strip's rails fed every 10.8 um beyond the gate cluster, that strip 28 um wide and 16 um between the register files and the hub's edge, the first global route ended with no overflow after 11 rounds, and the stage at +14.7 ps setup and +11.6 ps hold. Detailed routing ended with no violations after 8 iterations (84 minutes), and the ECO stage left -3.5 ps setup at SS and +4.9 ps hold at FF. In sign-off's whole run on it, slack fails on that one endpoint (-3.5 ps, a configuration copy across the hub), electrical on 3 long nets (worst 369.7 ps against 320), and ir on VSS (2.54% against 2%, by the gate cluster), and structure, crossings, lvs, equiv, rtl, clocks, routing, power, gatesim, bench, coverage and mutants pass. The drc group had not finished at this commit.
+The top was laid out again with the trimmed trunk of 9fcc3de on the placement of `build/rampion_s` (build folder `rampion_t`, runs/top-closure). Global route ended with no overflow at +10.7 ps setup and +12.8 ps hold, detailed routing with no violations after 7 iterations (72 minutes), and the ECO stage of 2dc9983 (runs/top-eco), which mends hold, slew and small setup misses on the routed database, left -8.4 ps setup at SS on one endpoint, +5.6 ps hold at FF and no pin over its 310 ps slew target. That endpoint, snoop_reserved at the top of the vertical leg, captures 122 ps before the register file that feeds it, behind cells that are already SLVT.
 
-The trunk now also trims its chains below one delay stage by sizes and balances the hub regions' leaves (9fcc3de). On the placement of `rampion_s` the tree stage then puts every hub register at 530.6 to 542.1 ps, the memories at 537.2 to 540.1 ps and the slice pins at 393.0 to 397.0 ps (SS, no derate), where the routed top above, built before it, reads 474.9 to 568.4 ps in the clock table. A top with the new trunk had not been routed at this commit.
-
-Hold and slew misses left after routing are now mended on the routed database by an ECO stage of the flow (runs/top-eco). On the first routed top it took hold from -13.9 and -7.4 ps (SS and FF) to +5.1 and +2.7 ps and the slew misses from 16 to none, with no router violation, as sign-off's slack, electrical and routing groups confirmed. On the current top it mended hold (-3.7 to +4.9 ps at FF) but not three long nets' slew, which upsizing does not cure.
+Three changes since that layout, each with its evidence, have not yet been through a routed top's sign-off: the supply grid lands the long leg's outer VSS rail, which fed the gate cluster's top row only along itself, on the M5 straps by M3 bars (6366ef8; the project's drop estimate at the tree stage reads 2.45% before and 1.53% after, scripts/drop_estimate.tcl, not sign-off's figure); the ECO stage delays the clock of a register whose setup miss sizing cannot mend (8de376c; -9.0 to +10.6 ps at snoop_reserved in a dry run on the routed database of `rampion_t`); and flat timing now times the slices' pins in shift mode, which the kit's clock gate model had hidden from it and still hides from sign-off's timing of the top (8de376c). A top rebuilt with the new grid (`rampion_u`) was placed and its tree built as before, but its first global route left an overflow of 28 on one clock branch below the gate cluster and its hold repair did not converge, so it was stopped unrouted (runs/top-closure).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core_clk / link_clk / apb_clk | 1.125 GHz / 1.0 GHz / 100 MHz | constrained at 888.8 / 1000 / 10000 ps in both levels' SDC | both levels' SDC, 6c0e3ef |
 | slice WNS at SS (5% OCV, scan, uncertainty) | 0 | +20.3 ps setup, +11.2 ps hold at FF, on the extracted layout (sign-off) | slice sign-off, 07aa640 |
-| top WNS at SS | 0 | -3.5 ps setup (one endpoint), hold met at every corner, on the extracted layout (sign-off); flat timing -23.3 ps into u_slice3/fill_in_slot[0]; missed | sign-off's whole run and flat timing on the layout of 090e434, runs/top-closure |
+| top WNS at SS | 0 | -8.4 ps setup (one endpoint), hold met at every corner, on the extracted layout (sign-off); flat timing -8.4 ps setup on the same endpoint and -2.0 ps hold at SS out of u_slice1, which the slice's views read as met; missed | sign-off's whole run and flat timing on the layout of 2dc9983, runs/top-closure |
 | slice clock tree | within 45 ps inside the slice | insertion 160.1 ps at SS, skew 22.9 ps, clock slew 35.0 ps at TT (sign-off's figures) | slice sign-off, 07aa640 |
-| core_clk sinks | 515 to 560 ps at SS without derate | 474.9 to 568.4 ps, 53.9 to 54.8 ps inside each slice, port registers up to 42.6 ps from their mean (clock table on the routed top of 090e434); with the trunk of 9fcc3de, 530.6 to 542.1 ps at the hub and slice pins at 393.0 to 397.0 ps at the tree stage, not yet routed; missed | clock table, runs/top-closure |
-| link_clk insertion | at most 350 ps | 135.7 to 183.3 ps at the tree stage of the current top | runs/top-closure |
-| global route overflow | none | slice 0; current top 0 after 11 rounds | runs/top-closure |
-| detailed route | no violations | slice none; current top none after 8 iterations and none after the ECO stage; sign-off's routing group passes | runs/top-closure |
+| core_clk sinks | 515 to 560 ps at SS without derate | 471.6 to 569.9 ps, 53.0 to 55.0 ps inside each slice, port registers 22.1 ps from their mean (clock table on the routed top of 2dc9983, trunk of 9fcc3de, which read 530.6 to 542.1 ps at the hub at the tree stage); missed | clock table, runs/top-closure |
+| link_clk insertion | at most 350 ps | 138.7 to 188.9 ps (clock table on the routed top of 2dc9983) | runs/top-closure |
+| global route overflow | none | slice 0; top of 2dc9983 0 | runs/top-closure |
+| detailed route | no violations | slice none; top of 2dc9983 none after 7 iterations and none after the ECO stage; sign-off's routing, lvs and drc groups pass | runs/top-closure |
 | slice cells (estimate) | 22,000 | 25,486 synthesized at REQ_DEPTH 8 (28,931 synthesized at 16), 27,036 placed cells on the routed layout | runs/slice-size, slice sign-off |
 | top cells (estimate) | 14,000 | 24,445 synthesized, counting the 21 macro and slice instances as one cell each | top synthesis, 523f2f2 |
 | macros | 29 | 29 (16 x 256x128, 8 x 256x64, 5 x 64x64) | top synthesis, 62390d2 |
 | slice footprint | about 120 x 95 um, 53% | 131.3 x 95.0 um, 55.2% on the routed layout (sign-off's utilization) | slice sign-off, 07aa640 |
 | L outline | about 660 x 530 um | 721.9 x 548.6 um with 28 um and 20 um trunk strips | runs/top-closure |
-| SLVT share | at most 28% | 12.1% over the top and its eight slices (slice 12.7%, top 8.7%, fill and taps left out); the top's utilization over its L is 73.2% | `make cell-share` on the routed top of 090e434 |
-| slice power and drop | drop at most 3% per rail | 20.2 mW, 0.18% drop (sign-off) | slice sign-off, 07aa640 |
-| top drop | at most 2% (locked limit) | VDD within the limit, VSS 2.54% by the gate cluster (sign-off on the layout of 090e434); missed | runs/top-closure |
+| SLVT share | at most 28% | 12.1% over the top and its eight slices (slice 12.7%, top 9.0%, fill and taps left out); the top's utilization over its L is 73.2% | `make cell-share` on the routed top of 2dc9983 |
+| slice power and drop | drop at most 3% per rail | 20.5 mW with the current bench's workload, 0.19% drop (sign-off) | slice sign-off, layout of 07aa640, repeated at this commit |
+| top drop | at most 2% (locked limit) | VDD within the limit, VSS 2.59% on the long leg's outer rail by the gate cluster (sign-off on the layout of 2dc9983); the grid of 6366ef8 feeds that rail, 1.53% in the project's estimate at the tree stage, not yet signed off; missed | runs/top-closure |
 | snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, `.ci/run` on a clean clone, 01b824e |
 | snoop_latency | at most 14 core cycles | 11 with the leg stage (10 before) | bench run latency, 01b824e |
 | dirty_latency | at most 18 core cycles | 13 with the leg stage (12 before) | bench run latency, 01b824e |
@@ -50,19 +48,19 @@ Hold and slew misses left after routing are now mended on the routed database by
 |---|---|
 | lock, design, bench, coverage, mutants, gatesim | pass |
 | size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions | pass |
-| antenna, frozen, rebuilt, levels, goals, faults | not applicable (the kit has no antenna rules; nothing is frozen, rebuilt, planted or bounded) |
+| antenna, frozen, rebuilt, levels, goals, faults, record | not applicable (the kit has no antenna rules; nothing is frozen, rebuilt, planted or bounded; the repeated run wrote its figures again) |
 
-The top's whole run (`signoff run signoff/rampion.toml --record`) on the layout of 090e434 was still in its drc group at this commit, so it is neither finished nor recorded. Of its other groups, slack, electrical and ir are open as above, structure, crossings, lvs, clocks, routing, power and gatesim failed only because their pending rows were no longer needed (those rows are now removed), and the rest pass.
+The top's whole run (`signoff run signoff/rampion.toml --record -j 7`, layout of 2dc9983, recorded in `runs/signoff.csv`) passes 26 groups, drc (803 of 4,015 windows), lvs, electrical, routing, clocks, power, gatesim, bench, coverage and mutants among them. Slack (-8.4 ps setup on one endpoint), ir (VSS 2.59%) and levels (the slice's GDS was streamed again after the slice's own run had judged it) are open, and its verdict is SIGNOFF FAIL on the record check alone, whose pending row was no longer needed once the run wrote the top's first figures (the row is now removed). The slice's whole run was then repeated on its current GDS (SIGNOFF PASS, 27 checks, recorded), after which the top's levels check passes (`signoff run signoff/rampion.toml --only levels`, not recorded); a whole run of the top has not followed it.
 
-Every open item is a row in `signoff/pending` with its figure. Of the project's own scripts, the slice's scan flush passes on its routed netlist (4 chains of 1,038, 1,038, 1,038 and 1,037 flops in 1,294 shift cycles at 10 ns), and the top's passes on the routed netlist of 090e434 (35 chains, 5,165 shift cycles at 10 ns). On that top flat timing fails (-23.3 ps setup at SS into u_slice3, and in shift mode it finds no path through the slices' pins, which it counts as a failure), and so does the clock table (20 misses at SS). The four-state run passes on it (1,812 samples, none unknown), and the SLVT share is 12.1% over the top and its slices.
+Every open item is a row in `signoff/pending` with its figure. Of the project's own scripts on the routed top of 2dc9983: the scan flush passes (35 chains, 5,165 shift cycles at 10 ns; the slice's own flush passes on its routed netlist, 4 chains of 1,037 to 1,038 flops in 1,294 cycles), the four-state run passes (1,812 samples, none unknown), and the SLVT share is 12.1%. Flat timing fails at SS (-8.4 ps setup on the top's endpoint, -2.0 ps hold out of u_slice1 in both modes) and passes at FF, and the clock table has 19 misses at SS and 1 at FF.
 
 Open, each with its figure in `signoff/pending` or above:
 
-* the top's setup (-3.5 ps on one endpoint) and three long nets over the slew limit after the ECO stage of 090e434. The stage now also sizes cells on small setup misses and repeats long nets with the strips under the slices closed to the global router; on a copy of that routed top it read +6.0 ps setup and no slew miss in sign-off's slack, electrical and routing groups (run top-eco), and no rebuilt top has confirmed it yet;
-* the top's ground drop, 2.54% by the gate cluster at the inside corner, where the long strip's rails now meet the M5 straps every 10.8 um beyond the cluster;
-* flat timing: -23.3 ps into the far slice S3, which the slice's views read as met, and the shift mode's missing paths through the slices' pins, not yet explained;
-* the clock window on the routed top (474.9 to 568.4 ps, 54 ps inside each slice); the trunk of 9fcc3de closes it at the tree stage, and has not been routed;
-* the drc group and the record of the top's whole run;
+* the top's setup (-8.4 ps at snoop_reserved), which the ECO stage's new skew step mends in a dry run; the stage has not yet run on a routed top;
+* the top's ground drop, VSS 2.59% on the long leg's outer rail; the grid of 6366ef8 feeds that rail, and no routed top with it has been through sign-off;
+* flat timing: hold -2.0 ps at SS out of u_slice1 into the egress staging, which the slice's views time as met;
+* sign-off's shift-mode timing of the top times no path into or out of a slice, since the kit's clock gate model under a known SE carries only the falling edge (a `tool:` row; flat timing stands in);
+* the clock window on the routed top: the hub reads 471.6 to 569.9 ps after routing (530.6 to 542.1 ps at the tree stage), and each slice's own tree spans 53 to 55 ps against 45;
 * the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um, and the wider trunk strips, which make the L 721.9 x 548.6 um against about 660 x 530 um;
 * the locked cell limits of both levels (44,000 and 28,000) are twice the requirements' estimates (22,000 and 14,000); the figures above are held to the requirements' estimates.
 
