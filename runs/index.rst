@@ -330,6 +330,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      -
      - 152,539
      - `top-closure`_
+   * - top-eco-skew
+     - top
+     - 8de376c (ECO stage on the routed database of top-trunk-trim)
+     - ECO, final, sign-off's slack, electrical, routing, lvs, clocks (--only)
+     - 201,265 with fill
+     - +5.6
+     - 0.0
+     - +5.6 (sign-off's)
+     - 0
+     - 0
+     - 152,539
+     - `top-closure`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

@@ -196,6 +196,11 @@ ECO skew step
 
 The ECO stage's setup sizing cannot mend a miss whose path is already of the fastest cells. The stage now (8de376c) puts a BUFx2 (RVT) ahead of the clock pin of a register whose input still misses by up to 20 ps after the sizing, and keeps it only where the endpoint gains at least 1 ps, every path that the register launches keeps 5 ps and hold at its inputs keeps 5 ps at both corners; otherwise the buffer is removed again. A dry run of the stage on ``rampion_t``'s routed database (the stage up to its hold step, without legalisation or routing, uncommitted copy of the script) put the buffer at snoop_reserved and read -9.0 to +10.6 ps there, +283.3 ps on its launched paths and +15.5 ps hold, and +5.2 ps setup over the whole top.
 
+ECO skew on the routed top
+--------------------------
+
+``rampion_t2`` repeats the ECO stage of ``rampion_t`` with the flow of 8de376c on the same routed database (extracted again; the stage took 37 minutes at 8 threads). The skew step put its BUFx2 at snoop_reserved (-9.0 to +10.6 ps, as in the dry run), and the stage changed 51 cells (44 resized), rerouted 134 nets with no violation (the router's last iterations read 18, 9 and none), and read +5.6 ps setup at SS, +10.1 ps hold at SS and +5.6 ps at FF, with no pin over 310 ps. Sign-off's slack, electrical, routing, lvs, clocks and parasitics groups on its final database and GDS (``--only``, not recorded) pass on every item, setup +5.6 ps and hold +5.6 ps; slack still printed FAIL, because its pending row, written for ``rampion_t``, was in place (now removed). Flat timing at SS in func reads +5.6 ps setup and the same -2.0 ps hold out of u_slice1. Its drc, ir and other groups were not run; the grid is that of ``rampion_t``.
+
 Outer rail of the long leg
 --------------------------
 
