@@ -45,6 +45,7 @@ signoff-top: $(FLOW_TOP_DIR)/final.gds $(FLOW_SLICE_DIR)/final.gds $(FLOW_SLICE_
 
 # the project's own scripts, each with a run on bad inputs that it must refuse
 .PHONY: own-checks
-own-checks: flat-timing clock-table cell-share scan-flush xprop checks-selftest sim-selftest
+own-checks: flat-timing clock-table cell-share view-share scan-flush xprop checks-selftest sim-selftest
 flat-timing clock-table: signoff-slice signoff-top
 cell-share: $(FLOW_TOP_DIR)/final.odb $(FLOW_SLICE_DIR)/final.odb
+view-share checks-selftest: $(FLOW_SLICE_DIR)/final.odb

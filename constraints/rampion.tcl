@@ -19,6 +19,14 @@ foreach memory {fakeram_256x64 fakeregfile_64x64} {
     set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$memory]
 }
 
+# the slice's timing views carry one arc for each output, written from the slice's late paths
+# (clock, clock to output and pin buffer, derated late), so the top's early derate alone left
+# hold at the slices' outputs about 30 ps better than flat timing found it (-2.0 ps flat against
+# +32.5 ps by the views into one egress staging). in the routed slice the earliest arrival at each
+# output is at least 0.824 of its latest at SS and 0.856 at FF (scripts/view_early_ratio.tcl, on
+# the slice of 07aa640), so the views' arcs take that share as their early derate
+set_timing_derate -early -cell_delay 0.82 [get_lib_cells */rampion_slice]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -314,14 +314,33 @@ proc place_in_rows {insts x_low x_high y_low y_high spacing from label {keep_out
   return $placed
 }
 
-# each enable register, its buffers and its gate go side by side in the rows of the root. the long
-# leg's three outer rows stay free of them: the supply grid feeds the outer rail there by M3 bars
-# across the two outer rows and onto the third's edge, and a fixed gate under a bar fails the
-# legality check (DPL-0010, seen on both rows next to the bars)
+# each enable register, its buffers and its gate go side by side in the rows of the root. in the
+# long leg's three outer rows they keep off the M5 strap columns: there the supply grid feeds the
+# outer rail by a V2 and an M3 bar across the two outer rows onto the third's edge, and a fixed gate
+# under a bar fails the legality check (DPL-0010, seen on both rows next to the bars). keeping the
+# three rows whole instead moved every gate into the vertical leg's part of the root, and the
+# branches' first nets below it overflowed M6 and M7 in global route (runs/top-closure)
+source $root/flow/settings/pdn.tcl
 set outer_row_top [expr {$row_height * floor($hub_height / $row_height + 1e-6)}]
+set outer_row_low [expr {$outer_row_top - 3 * $row_height}]
+lassign [lrange $top_straps 0 3] strap_layer strap_width strap_pitch strap_offset
+set strap_pair [expr {2 * $strap_width + [dict get $top_strap_spacing $strap_layer]}]
+set strap_margin 0.3
+set core_low_x [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron])}]
+set root_high_x [expr {$hub_width + $top_gate_root_width}]
+set strap_columns {}
+set strap_x [expr {$core_low_x + $strap_offset + $strap_pitch * ceil(($hub_width - $core_low_x - $strap_offset - $strap_pair) / $strap_pitch)}]
+while {$strap_x < $root_high_x} {
+  lappend strap_columns [list [expr {max($hub_width, $strap_x - $strap_margin)}] $outer_row_low \
+    [expr {$strap_x + $strap_pair + $strap_margin}] $outer_row_top]
+  set strap_x [expr {$strap_x + $strap_pitch}]
+}
+if {[llength $strap_columns] == 0} {
+  error "gate root: no strap column in the long leg's part of the root"
+}
+puts "gate root: keep-outs over [llength $strap_columns] strap columns: [lmap box $strap_columns {format %.2f [lindex $box 0]}]"
 set root_cells [place_in_rows [concat {*}$root_groups] [expr {$hub_width - $top_gate_root_inset}] \
-  [expr {$hub_width + $top_gate_root_width}] [expr {$hub_height - $top_gate_root_height}] $hub_height 0 top "gate root" \
-  [list [list $hub_width [expr {$outer_row_top - 3 * $row_height}] [expr {$hub_width + $top_gate_root_width}] $outer_row_top]]]
+  $root_high_x [expr {$hub_height - $top_gate_root_height}] $hub_height 0 top "gate root" $strap_columns]
 puts "gate root: [llength $root_groups] gates, $root_cells cells"
 
 # device snoop channel

@@ -214,3 +214,20 @@ Top with the fed outer rail
 ---------------------------
 
 ``rampion_u`` is the top rebuilt from the floorplan with the grid of 6366ef8, the flow otherwise that of ``rampion_t`` (its ECO stage would have been that of 8de376c), at 8 threads. Placement read -2.7 ps setup at SS, and the tree stage -3.8 ps setup and +7.1 ps hold at FF, with the hub's regions trimmed to means of 531 to 547 ps and the memories' to 535 to 553 ps at SS. Its first global route left an overflow of 28 after 15 rounds (M7 15, M6 12, M2 1), where ``rampion_t``'s had none; the congestion report names clock_branch_u_slice1's first net below the gate cluster (x = 156.8 um, y = 101.5 to 102.6 um). The root's gates now stand in the vertical leg's part of the root and lower, where ``rampion_t`` had some in the long leg's outer rows, but slice 1's trim chain and first branch buffer stand within 1 um of where they were, so the cause is not yet found. Setup repair took the stage from -104.5 to +15.0 ps. Hold repair (1,299 endpoints, worst -22.5 ps at a buffer bank's wd_in[17]) had not reported its first iteration after 50 minutes, where the whole stage of ``rampion_t`` took 69 minutes, and the run was stopped there, unrouted. A keep-out over the bars' columns alone, in place of the three outer rows, would leave the root's cells where ``rampion_t`` had them.
+
+Shift mode under sign-off 1.6d
+------------------------------
+
+Sign-off 1.6d reads the kit's sequential views through copies whose clock gate arcs carry no condition, so that a gate with SE decided passes both edges. Its slack group on ``rampion_t2`` with the top's shift SDC unchanged (``signoff run signoff/rampion.toml --only slack,constrained``, not recorded) now times the slices' pins in shift mode: the worst setup path at SS starts at u_slice3, and the audit lists every slice's scan_in pins as timed endpoints. Slack passed (36 of 36 items), shift hold +13.9 ps at SS and +5.6 ps at FF. The ``tool:`` row for the shift-mode gap is removed. The flat timing script keeps SE undecided on the gates, which gives the same arcs.
+
+Early arcs of the slice's views
+-------------------------------
+
+The -2.0 ps of flat hold out of u_slice1/rsp_slot[0], which the slice's views time as met (+32.5 ps), comes from the views themselves. write_timing_model gives each output one arc, taken from the slice's late path: at SS and 10 fF the routed slice's latest arrival at rsp_slot[0] is 291.6 ps (clock 148.8 ps, derated late) and its earliest 242.3 ps (clock 125.1 ps, derated early), and the view's arc reads about 289 ps there. The top's early derate of 0.95 alone then left each hold path out of a slice about 30 ps better than flat timing found it.
+
+``scripts/view_early_ratio.tcl`` times the routed slice as the views are written (one corner a session, the func SDC without the input driver, the slice's parasitics) and writes each output's earliest and latest arrival. On the slice of 07aa640 the lowest ratio is 0.824 at SS (dsnp_slot[3]) and 0.856 at FF (stat_ready), across 117 outputs. The top's constraints give the views' arcs an early derate of 0.82 in place of 0.95; the late derate stays, so late arcs, which already hold the slice's late derate, count it twice, on the safe side. The script fails if the derate exceeds the lowest ratio; with 0.9 at FF it failed as it should ("the views' early derate 0.9 exceeds the lowest early share").
+
+Gate root between the strap columns
+-----------------------------------
+
+``rampion_u`` kept the gate root out of the long leg's three outer rows entirely, and every gate moved into the vertical leg's part of the root, two to a row, with larger trim buffers; its global route then overflowed under the cluster. The root now keeps out of those rows only over the M5 strap columns, where the bars of 6366ef8 stand (two columns in the root, at 153.5 and 158.9 um, with 0.3 um either side), so that the gates stand along the outer row as in ``rampion_t``.

@@ -16,7 +16,14 @@ checks_sta = FLOW_ROOT=. TMPDIR=/tmp CHECKS_CORNER=$(2) CHECKS_MODE=$(3) CHECKS_
   CHECKS_TOP_SPEF=$(subst %,$(2),$(CHECKS_TOP_SPEF)) CHECKS_SLICE_SPEF=$(subst %,$(2),$(CHECKS_SLICE_SPEF)) $(5) \
   $(CHECKS_STA) -no_init -no_splash -threads $(CHECKS_THREADS) -exit scripts/$(1).tcl
 
-.PHONY: flat-timing clock-table cell-share checks-selftest
+.PHONY: flat-timing clock-table cell-share view-share checks-selftest
+
+# the early derate that the top's constraints give the slice's views, which view-share holds to the
+# routed slice's earliest and latest arrivals at its outputs
+CHECKS_VIEW_DERATE := $(shell sed -n 's/^set_timing_derate -early -cell_delay \([0-9.]*\) \[get_lib_cells \*\/rampion_slice\]$$/\1/p' constraints/rampion.tcl)
+checks_view_share = FLOW_ROOT=. FLOW_LEVEL=rampion_slice FLOW_OUT=$(FLOW_SLICE_DIR) TMPDIR=/tmp FLOW_CORNER=$(1) \
+  FLOW_SDC=constraints/rampion_slice_func.sdc FLOW_VIEW_EARLY_DERATE=$(2) VIEW_RATIO_OUT=$(3) \
+  $(FLOW_OPENROAD) -no_init -exit scripts/view_early_ratio.tcl
 
 # one session for each mode and corner, all of which run before the target fails on any
 flat-timing:
@@ -47,6 +54,17 @@ clock-table:
 	  > $(CHECKS_DIR)/clock_table.txt 2>/dev/null; \
 	head -n 1 -q $(CHECKS_DIR)/clock_table/clock_table_SS.csv > $(CHECKS_DIR)/clock_table.csv 2>/dev/null; \
 	tail -q -n +2 $(CHECKS_DIR)/clock_table/clock_table_*.csv >> $(CHECKS_DIR)/clock_table.csv 2>/dev/null; \
+	exit $$status
+
+view-share:
+	@rm -rf $(CHECKS_DIR)/view_share && mkdir -p $(CHECKS_DIR)/view_share
+	@test -n "$(CHECKS_VIEW_DERATE)" || { echo "FAIL view share: no early derate for rampion_slice in constraints/rampion.tcl"; exit 1; }
+	@status=0; \
+	for corner in SS FF; do \
+	  $(call checks_view_share,$$corner,$(CHECKS_VIEW_DERATE),$(CHECKS_DIR)/view_share/view_share_$$corner.csv) \
+	    > $(CHECKS_DIR)/view_share/view_share_$$corner.log 2>&1 || status=1; \
+	  grep -h "^corner\|^FAIL\|^pass" $(CHECKS_DIR)/view_share/view_share_$$corner.log; \
+	done; \
 	exit $$status
 
 cell-share:
@@ -89,5 +107,7 @@ checks-selftest:
 	  'UNITS DISTANCE MICRONS 1000 ;' 'DIEAREA ( 0 0 ) ( 2160 2160 ) ;' 'COMPONENTS 2 ;' \
 	  '- slvt INVx1_ASAP7_75t_SL + PLACED ( 0 0 ) N ;' '- regular INVx1_ASAP7_75t_R + PLACED ( 1080 0 ) N ;' \
 	  'END COMPONENTS' 'END DESIGN' > $(CHECKS_SELFTEST)/slvt.def
+	$(call checks_expect_failure,view_share_high,$(call checks_view_share,FF,0.99,$(CHECKS_SELFTEST)/view_share.csv),\
+	  exceeds the lowest early share)
 	$(call checks_expect_failure,cell_share_slvt,$(FLOW_OPENROAD) -python -exit scripts/cell_share.py \
 	  --top $(CHECKS_SELFTEST)/slvt.def --slice $(CHECKS_SELFTEST)/slvt.def --lef $(CHECKS_KIT_LEFS),SLVT share 50.0%)

@@ -59,7 +59,6 @@ Open, each with its figure in `signoff/pending` or above:
 * a whole sign-off run of the top after the ECO stage of 8de376c, which so far passed slack, electrical, routing, lvs and clocks (`--only`);
 * the top's ground drop, VSS 2.59% on the long leg's outer rail; the grid of 6366ef8 feeds that rail, and no routed top with it has been through sign-off;
 * flat timing: hold -2.0 ps at SS out of u_slice1 into the egress staging, which the slice's views time as met;
-* sign-off's shift-mode timing of the top times no path into or out of a slice, since the kit's clock gate model under a known SE carries only the falling edge (a `tool:` row; flat timing stands in);
 * the clock window on the routed top: the hub reads 471.6 to 569.9 ps after routing (530.6 to 542.1 ps at the tree stage), and each slice's own tree spans 53 to 55 ps against 45;
 * the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um, and the wider trunk strips, which make the L 721.9 x 548.6 um against about 660 x 530 um;
 * the locked cell limits of both levels (44,000 and 28,000) are twice the requirements' estimates (22,000 and 14,000); the figures above are held to the requirements' estimates.
