@@ -84,7 +84,7 @@ $(FLOW_SLICE_DIR)/4_place.odb: $(FLOW_SLICE_DIR)/4_place.sha256
 
 # the abstract and one timing view a corner, each corner in a session of its own, from the routed
 # slice; the top reads these at every stage, since the slice is finished before the top is laid out
-FLOW_SLICE_FINAL_VIEWS_IN := $(FLOW_SLICE_DIR)/final.odb $(FLOW_OPENROAD_COMMON) flow/views_slice.tcl \
+FLOW_SLICE_FINAL_VIEWS_IN := $(FLOW_SLICE_DIR)/final.odb $(FLOW_OPENROAD_COMMON) flow/views_slice.tcl flow/view_session.tcl \
   flow/settings/rc.tcl $(FLOW_SLICE_SDC)
 $(FLOW_SLICE_DIR)/views.sha256: $(FLOW_SLICE_FINAL_VIEWS_IN) flow-force
 	$(call flow_stamp,$@,$(FLOW_SLICE_FINAL_VIEWS_IN))

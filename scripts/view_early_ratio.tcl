@@ -9,12 +9,17 @@
 #        VIEW_RATIO_OUT=<file> openroad -no_init -exit scripts/view_early_ratio.tcl
 source $::env(FLOW_ROOT)/flow/load.tcl
 read_db $out/final.odb
-set ::timing_view 1
-source $root/flow/settings/rc.tcl
-read_spef $out/final.spef
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+source $root/flow/view_session.tcl
+
+# arrival at an output by its latest (max) or earliest (min) path, or nothing without a path. a path
+# end lives only until the next search, so the arrival is read at once
+proc arrival_at {port delay} {
+  set path [find_timing_paths -to [get_ports $port] -path_delay $delay]
+  if {$path eq ""} {
+    return ""
+  }
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
 
 set derate $::env(FLOW_VIEW_EARLY_DERATE)
 set handle [open $::env(VIEW_RATIO_OUT) w]
@@ -22,21 +27,13 @@ puts $handle "output,earliest_ps,latest_ps,ratio"
 set worst ""
 set failures 0
 foreach port [lsort -dictionary [lmap object [get_ports -filter "direction == output"] {get_full_name $object}]] {
-  # a path end lives only until the next search, so each arrival is read at once
-  set late [find_timing_paths -to [get_ports $port] -path_delay max]
-  if {$late eq ""} {
-    puts "FAIL $port: no late path"
+  set latest [arrival_at $port max]
+  set earliest [arrival_at $port min]
+  if {$latest eq "" || $earliest eq ""} {
+    puts "FAIL $port: no [expr {$latest eq "" ? "late" : "early"}] path"
     incr failures
     continue
   }
-  set latest [get_property [lindex [get_property $late points] end] arrival]
-  set early [find_timing_paths -to [get_ports $port] -path_delay min]
-  if {$early eq ""} {
-    puts "FAIL $port: no early path"
-    incr failures
-    continue
-  }
-  set earliest [get_property [lindex [get_property $early points] end] arrival]
   set ratio [expr {$earliest / $latest}]
   puts $handle [format "%s,%.2f,%.2f,%.4f" $port $earliest $latest $ratio]
   if {$worst eq "" || $ratio < [lindex $worst 1]} {
