@@ -24,8 +24,13 @@ foreach memory {fakeram_256x64 fakeregfile_64x64} {
 # hold at the slices' outputs about 30 ps better than flat timing found it (-2.0 ps flat against
 # +32.5 ps by the views into one egress staging). in the routed slice the earliest arrival at each
 # output is at least 0.824 of its latest at SS and 0.856 at FF (scripts/view_early_ratio.tcl, on
-# the slice of 07aa640), so the views' arcs take that share as their early derate
-set_timing_derate -early -cell_delay 0.82 [get_lib_cells */rampion_slice]
+# the slice of 07aa640), so the views' arcs take that share as their early derate. flat timing links
+# the slices' netlists, has no view to derate, and derates their cells as the top's own
+set slice_view_early_derate 0.82
+set slice_views [get_lib_cells -quiet */rampion_slice]
+if {[llength $slice_views] > 0} {
+    set_timing_derate -early -cell_delay $slice_view_early_derate $slice_views
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

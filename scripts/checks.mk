@@ -20,7 +20,7 @@ checks_sta = FLOW_ROOT=. TMPDIR=/tmp CHECKS_CORNER=$(2) CHECKS_MODE=$(3) CHECKS_
 
 # the early derate that the top's constraints give the slice's views, which view-share holds to the
 # routed slice's earliest and latest arrivals at its outputs
-CHECKS_VIEW_DERATE := $(shell sed -n 's/^set_timing_derate -early -cell_delay \([0-9.]*\) \[get_lib_cells \*\/rampion_slice\]$$/\1/p' constraints/rampion.tcl)
+CHECKS_VIEW_DERATE := $(shell sed -n 's/^set slice_view_early_derate \([0-9.]*\)$$/\1/p' constraints/rampion.tcl)
 checks_view_share = FLOW_ROOT=. FLOW_LEVEL=rampion_slice FLOW_OUT=$(FLOW_SLICE_DIR) TMPDIR=/tmp FLOW_CORNER=$(1) \
   FLOW_SDC=constraints/rampion_slice_func.sdc FLOW_VIEW_EARLY_DERATE=$(2) VIEW_RATIO_OUT=$(3) \
   $(FLOW_OPENROAD) -no_init -exit scripts/view_early_ratio.tcl
