@@ -15,10 +15,14 @@ foreach corner $corners {
   read_spef -corner $corner $out/5_2_route.spef
 }
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-flow_constraints
-set_propagated_clock [all_clocks]
-set_max_transition $eco_slew_limit [current_design]
+proc eco_constraints {} {
+  global eco_slew_limit
+  read_sdc $::env(FLOW_SDC)
+  flow_constraints
+  set_propagated_clock [all_clocks]
+  set_max_transition $eco_slew_limit [current_design]
+}
+eco_constraints
 
 # the slices' and memories' views give their pins no slew limit, as sign-off reads them, so the
 # design limit that sets the margin here must not reach them either
@@ -173,6 +177,9 @@ proc eco_summary {stage} {
 eco_summary in
 report_checks -scenes SS -path_delay min -group_path_count 10 -digits 1 > $out/reports/eco_in_hold_ss.rpt
 report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $out/reports/eco_in_hold_ff.rpt
+
+source $root/flow/eco_clock.tcl
+eco_summary clock
 
 # cells of an earlier pass stay where they are
 set earlier {}

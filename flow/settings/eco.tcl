@@ -38,8 +38,14 @@ set eco_setup_reach 20
 set eco_setup_target 5
 set eco_setup_rounds 3
 
-# flavours from slow to fast
-set eco_flavours {L R SL}
+# flavours from slow to fast: at SS a BUFx2 takes 24.4 ps in RVT, 19.1 in LVT and 16.1 in SLVT (the kit's
+# views, 5 ps input slew and 1.44 fF)
+set eco_flavours {R L SL}
 
 # a register that still misses after the sizing may capture later by this cell ahead of its clock pin
 set eco_skew_cell BUFx2_ASAP7_75t_R
+
+# clock trim after routing: each hub and memory chain is brought within this many ps of the window's
+# middle by flavours alone, as long as setup at SS keeps this floor (or its worst before the trim)
+set eco_clock_tolerance 3
+set eco_clock_setup_floor 5
