@@ -1,9 +1,10 @@
 # clock trim on the routed database, sourced by the ECO stage after the routed extraction is read
 # the tree stage trims every delay chain with wire estimated from placement. routed, the hub's taps
 # moved apart: their sinks' means at SS without derate read 507 to 567 ps on the routed top of
-# 2dc9983, where the tree stage had trimmed them to 531 to 547 ps (runs/top-closure). here each hub
-# and memory chain's cells take a slower or faster flavour of the same footprint and pins, so that no
-# wire moves, until the mean of its sinks is within eco_clock_tolerance of the window's middle. a
+# 2dc9983, where the tree stage had trimmed them to 531 to 547 ps, and the slices' sinks' means to
+# 519 to 550 ps (runs/top-closure). here the cells of each hub and memory chain, and of each slice's
+# trim and branch, take a slower or faster flavour of the same footprint and pins, so that no wire
+# moves, until the mean of its sinks is within eco_clock_tolerance of its goal (below). a
 # swap stays only where it brings the mean nearer, setup at SS keeps min(eco_clock_setup_floor, its
 # worst before the trim) and hold at both corners keeps min(0, its worst before); the hold step that
 # follows mends what a swap leaves short of its margin
@@ -59,11 +60,13 @@ proc max_load_slew {inst_name} {
   return $slew
 }
 
-# chains by name, their cells in order from the root
+# chains by name, their cells in order from the root; a slice's chain is its trim and its branch
 set clock_chains {}
 foreach inst [$block getInsts] {
   if {[regexp {^clock_(hub|memory)_delay_(\d+)_(\d+)$} [$inst getName] -> kind number index]} {
     dict lappend clock_chains ${kind}_$number [list $index [$inst getName]]
+  } elseif {[regexp {^clock_(trim|branch)_u_slice(\d+)_(\d+)$} [$inst getName] -> kind number index]} {
+    dict lappend clock_chains slice_$number [list [expr {($kind eq "branch") * 100 + $index}] [$inst getName]]
   }
 }
 if {[dict size $clock_chains] == 0} {
@@ -100,6 +103,13 @@ foreach pin [all_registers -clock_pins] {
   }
   dict lappend clock_sinks [lindex $keys 0] $pin
 }
+foreach key [dict keys $clock_chains slice_*] {
+  set pin [get_pins -quiet u_[string map {_ {}} $key]/clk]
+  if {$pin eq ""} {
+    error "eco clock: no clock pin for $key"
+  }
+  dict set clock_sinks $key $pin
+}
 puts "eco clock: [dict size $clock_sinks] chains with sinks, $unplaced core_clk sinks on no single chain"
 
 # late arrivals carry the late derate; its share on each chain is read once without derate
@@ -122,20 +132,34 @@ proc nominal_mean {key} {
   expr {[clock_mean [dict get $clock_sinks $key]] / [dict get $clock_factor $key]}
 }
 
+# the hub and the memories aim at the window's middle. the slices' own trees are not the top's to
+# trim, so their clock pins aim at their common mean, which leaves the slices' arrivals where the
+# tree stage put them on the whole and takes out the spread between them
+set slice_pins [dict keys $clock_sinks slice_*]
+set clock_goals {}
+set slice_sum 0.0
+foreach key $slice_pins {
+  set slice_sum [expr {$slice_sum + [nominal_mean $key]}]
+}
+dict for {key pins} $clock_sinks {
+  dict set clock_goals $key [expr {[string match slice_* $key] ? $slice_sum / [llength $slice_pins] : $clock_goal}]
+}
+
 lassign [worst_slacks] setup_start hold_start
 set setup_floor [expr {min($eco_clock_setup_floor, $setup_start)}]
 set hold_floor [expr {min(0.0, $hold_start)}]
 set clock_report {}
 set swaps 0
 dict for {key pins} $clock_sinks {
+  set goal [dict get $clock_goals $key]
   set before [nominal_mean $key]
   set mean $before
   foreach pass {1 2} {
     foreach inst_name [dict get $clock_chains $key] {
-      if {abs($mean - $clock_goal) <= $eco_clock_tolerance} {
+      if {abs($mean - $goal) <= $eco_clock_tolerance} {
         break
       }
-      set direction [expr {$mean > $clock_goal ? 1 : -1}]
+      set direction [expr {$mean > $goal ? 1 : -1}]
       set master [get_property [get_cells $inst_name] ref_name]
       set other [flavour_step $master $direction]
       if {$other eq ""} {
@@ -145,7 +169,7 @@ dict for {key pins} $clock_sinks {
       replace_cell [get_cells $inst_name] $other
       set value [nominal_mean $key]
       lassign [worst_slacks] setup hold
-      if {abs($value - $clock_goal) < abs($mean - $clock_goal) && $setup >= $setup_floor && $hold >= $hold_floor &&
+      if {abs($value - $goal) < abs($mean - $goal) && $setup >= $setup_floor && $hold >= $hold_floor &&
           [max_load_slew $inst_name] <= $slew_limit} {
         set mean $value
         incr swaps
@@ -154,13 +178,13 @@ dict for {key pins} $clock_sinks {
       }
     }
   }
-  lappend clock_report [format "%-10s %5d sinks  %6.1f -> %6.1f ps" $key [llength $pins] $before $mean]
+  lappend clock_report [format "%-10s %5d sinks  %6.1f -> %6.1f ps, goal %.1f" $key [llength $pins] $before $mean $goal]
 }
 set handle [open $out/reports/eco_clock.txt w]
-puts $handle "chain means at SS without derate, goal [format %.1f $clock_goal] ps, tolerance $eco_clock_tolerance ps"
+puts $handle "chain means at SS without derate (a slice's at its clock pin), tolerance $eco_clock_tolerance ps"
 puts $handle [join $clock_report \n]
 close $handle
-puts "eco clock: $swaps flavour swaps on the chains, goal [format %.1f $clock_goal] ps"
+puts "eco clock: $swaps flavour swaps on the chains"
 foreach line $clock_report {
   puts "eco clock:   $line"
 }
