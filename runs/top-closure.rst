@@ -231,3 +231,12 @@ Gate root between the strap columns
 -----------------------------------
 
 ``rampion_u`` kept the gate root out of the long leg's three outer rows entirely, and every gate moved into the vertical leg's part of the root, two to a row, with larger trim buffers; its global route then overflowed under the cluster. The root now keeps out of those rows only over the M5 strap columns, where the bars of 6366ef8 stand (two columns in the root, at 153.5 and 158.9 um, with 0.3 um either side), so that the gates stand along the outer row as in ``rampion_t``.
+
+Clock trim after routing
+------------------------
+
+The tree stage trims every delay chain with wire estimated from placement. On the routed top of 2dc9983 the hub's taps had moved apart by up to 30 ps either way: the means of their sinks at SS without derate read 507.4 ps (tap 8, 137 registers with no leaf buffer) to 566.6 ps (tap 11, a chain of 12 BUFx2), where the tree stage had them at 531 to 547 ps, and the slices' clock pins 375.6 to 406.6 ps. The chains of BUFx2 came out later and the taps with large leaf nets earlier than estimated.
+
+The ECO stage now begins with a clock trim (``flow/eco_clock.tcl``). Every cell of a hub or memory chain, and of each slice's trim and branch, may take the next slower or faster flavour of the same footprint and pins, so that no wire moves. Chains aim at the window's middle (537.5 ps), the slices' clock pins at their common mean, since the slices' own trees are not the top's to trim. A swap stays only where it brings the chain's mean nearer its goal, setup at SS keeps min(5 ps, its worst before the step), hold at both corners keeps min(0, its worst before), and the slew at the cell's loads stays within 30 ps or what it was. The means are taken with the derate off once, which gives each chain's share of late derate, and from the late arrivals after that.
+
+A dry run of the stage up to this step on ``rampion_t``'s routed database made 53 swaps: hub taps 522.4 to 552.5 ps (tap 7 and tap 14, of 42 and 6 registers, stayed outside 3 ps of the goal), memories 536.0 to 540.4 ps, slice pins 391.8 to 394.4 ps (goal 391.6 ps). Setup at SS went from -9.0 to -6.6 ps, hold at SS from -4.4 to +3.7 ps and at FF from -1.2 to -1.5 ps. The same pass also corrected the ECO's order of flavours, which had named LVT as the slowest; at SS a BUFx2 takes 24.4 ps in RVT, 19.1 ps in LVT and 16.1 ps in SLVT.
