@@ -66,12 +66,12 @@ The plan was reviewed before design work began by reviewers who had no part in i
      - The crossbar's valid reached the gate through an OR of six terms from 240 um away, with 47 to -34 ps of slack.
      - high
      - One enable register per gate beside it, fed by every term, with the crossbar's term taken from its next-valid and the slice's busy flag registered beside the gate first.
-     - the enable paths at global route in the functional mode, 166.1 ps of setup slack at SS and 299.9 ps of hold at FF (run top-clock); on the routed, extracted top of 090e434, sign-off's slack group in both modes at SS, TT and FF, whose only failure is one configuration endpoint outside the gates (run top-closure); on the routed top of 2dc9983, sign-off's whole run, whose slack group fails only at snoop_reserved, outside the gates (run top-closure)
+     - the enable paths at global route in the functional mode, 166.1 ps of setup slack at SS and 299.9 ps of hold at FF (run top-clock); on the routed, extracted top of 090e434, sign-off's slack group in both modes at SS, TT and FF, whose only failure is one configuration endpoint outside the gates (run top-closure); on the routed top of 2dc9983, sign-off's whole run, whose slack group fails only at snoop_reserved, outside the gates (run top-closure); on the routed top of 3655fae, sign-off's whole run, whose slack group passes in both modes at SS, TT and FF, and flat timing, which passes in both modes at both corners (run top-closure)
    * - B2
      - A clock window of 485 to 585 ps allowed 100 ps of skew in a slice and 613 ps of derated arrival.
      - high
      - A window of 515 to 560 ps at SS without derate, 45 ps inside a slice and 30 ps of the mean at port registers; the clock table reports both with and without derate.
-     - in part: the trunk's arrivals at the tree stage, 520.7 to 556.4 ps at the hub and 530.6 to 555.7 ps at the slices' sinks, counting the slice's own 171 ps, and port registers within 26.2 ps of their mean after global route (run clock-chains); the slice's sinks within 22.8 ps on its extracted layout (sign-off's skew, run slice-full-route); the clock table on the routed top of 090e434 misses the window (474.9 to 568.4 ps, 54 ps inside each slice, run top-closure); with the trimmed trunk the tree stage put the hub at 530.6 to 542.1 ps, but the routed top of 2dc9983 reads 471.6 to 569.9 ps, 53 to 55 ps inside each slice, port registers 22.1 ps from their mean (clock table, run top-closure); not yet met
+     - in part: the trunk's arrivals at the tree stage, 520.7 to 556.4 ps at the hub and 530.6 to 555.7 ps at the slices' sinks, counting the slice's own 171 ps, and port registers within 26.2 ps of their mean after global route (run clock-chains); the slice's sinks within 22.8 ps on its extracted layout (sign-off's skew, run slice-full-route); the clock table on the routed top of 090e434 misses the window (474.9 to 568.4 ps, 54 ps inside each slice, run top-closure); with the trimmed trunk the tree stage put the hub at 530.6 to 542.1 ps, but the routed top of 2dc9983 reads 471.6 to 569.9 ps, 53 to 55 ps inside each slice, port registers 22.1 ps from their mean (clock table, run top-closure); with the ECO stage's clock trim on the routed parasitics, the routed top of 3655fae reads 487.0 to 557.3 ps, the slices' means 540.4 to 543.3 ps, 51.4 to 54.1 ps inside each slice, port registers 7.0 ps from their mean (clock table, run top-closure); not yet met, the slices' own trees being the larger part
    * - B3
      - A response beat followed by four data beats gave at most 0.8 lines per four link_clk cycles.
      - medium

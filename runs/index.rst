@@ -342,6 +342,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `top-closure`_
+   * - top-strap-columns
+     - top
+     - 3655fae (RTL 094eccc; grid of 6366ef8, gate root of 503ddf4, views' early derate of 6fa0a4f, ECO clock trim)
+     - detailed route, ECO, final, sign-off's whole run (recorded)
+     - 198,984 with fill
+     - +5.1
+     - 0.0
+     - +5.3 (after the ECO stage)
+     - 0
+     - 0
+     - 152,539
+     - `top-closure`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

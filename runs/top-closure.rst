@@ -240,3 +240,28 @@ The tree stage trims every delay chain with wire estimated from placement. On th
 The ECO stage now begins with a clock trim (``flow/eco_clock.tcl``). Every cell of a hub or memory chain, and of each slice's trim and branch, may take the next slower or faster flavour of the same footprint and pins, so that no wire moves. Chains aim at the window's middle (537.5 ps), the slices' clock pins at their common mean, since the slices' own trees are not the top's to trim. A swap stays only where it brings the chain's mean nearer its goal, setup at SS keeps min(5 ps, its worst before the step), hold at both corners keeps min(0, its worst before), and the slew at the cell's loads stays within 30 ps or what it was. The means are taken with the derate off once, which gives each chain's share of late derate, and from the late arrivals after that.
 
 A dry run of the stage up to this step on ``rampion_t``'s routed database made 53 swaps: hub taps 522.4 to 552.5 ps (tap 7 and tap 14, of 42 and 6 registers, stayed outside 3 ps of the goal), memories 536.0 to 540.4 ps, slice pins 391.8 to 394.4 ps (goal 391.6 ps). Setup at SS went from -9.0 to -6.6 ps, hold at SS from -4.4 to +3.7 ps and at FF from -1.2 to -1.5 ps. The same pass also corrected the ECO's order of flavours, which had named LVT as the slowest; at SS a BUFx2 takes 24.4 ps in RVT, 19.1 ps in LVT and 16.1 ps in SLVT.
+
+Routed top with the new grid (rampion_w)
+----------------------------------------
+
+``rampion_w`` is the top rebuilt from the floorplan at 3655fae: the grid of 6366ef8 with the gate root kept off the strap columns only (503ddf4), the views' early derate of 0.82 in the constraints (6fa0a4f) and the ECO stage with its clock trim and the corrected order of flavours (31d8fbc, 3655fae), at 8 threads. The floorplan kept out two strap columns in the root (153.2 and 158.6 um), and the gates stand along the outer rows as in ``rampion_t``; the grid added 4 V2s and 4 M3 bars on the outer rail. Stage times: placement 14 min, tree 11 min, global route 38 min, detailed route 102 min, ECO 44 min, final 2 min.
+
+* Placement: global route estimate with no overflow.
+* Tree stage: +0.5 ps setup at SS, +7.8 ps hold at FF.
+* Global route: no overflow (``rampion_u`` had 28 under the cluster), +26.0 ps setup at SS and +9.7 ps hold at FF after repair (1,069 hold buffers).
+* Detailed route: no violations after 23 iterations; 79 violations stood for three iterations and the last short went in the 22nd.
+* ECO: the routed extraction read -16.5 ps setup at SS, +3.9 ps hold at SS and -1.2 ps at FF. The clock trim made 51 swaps: hub taps 515.9 to 560.3 ps before, and after it every tap within 3 ps of 537.5 ps but tap 8 (522.0 ps, 162 registers, held by the setup floor) and tap 13 (543.8 ps, 26 registers); memories 536.0 to 540.4 ps; slice pins 373.0 to 409.4 ps before, 396.2 to 399.2 ps after (goal 396.4 ps). Hold after it: +4.0 ps at SS, +2.5 ps at FF. Setup sizing then took slice_age_max[24] from -16.5 to +23.6 ps and slice_age_max[16] from -7.6 to +9.5 ps, the skew step put a BUFx2 ahead of snoop_reserved (+2.2 to +20.9 ps), and hold took 6 delay cells. The stage ends at +5.1 ps setup at SS, +7.7 ps hold at SS and +5.3 ps at FF, no pin over 310 ps, and the router finished the 20 nets with no violation.
+
+Sign-off's whole run on ``rampion_w`` (``signoff run signoff/rampion.toml --record -j 14``, recorded in ``runs/signoff.csv``): SIGNOFF FAIL, 27 groups pass and ir and clocks fail; drc passes on 803 of 4,015 windows, lvs, routing, electrical, levels and power pass. The ir row had been taken out of ``signoff/pending`` before the run, on the estimate of the new grid, and the clock slew miss was new, so neither was pending when the run read the list; both are rows now. Slack passes in both modes at SS, TT and FF (36 of 36 items).
+
+The drop. This run is the first whole run of the top in which sign-off counts each slice at its own run's power (20.53 mW each, 249 mW on VDD in all); in the run of 2dc9983 its power group had noted that the slices carried only what their Liberty states, which is nothing; its power figure rose from 84.9 mW to 249.0 mW, the eight slices' 164.3 mW now counted. The worst point is now inside a slice: VDD 2.85% (19.9 mV) and VSS 2.96% (20.7 mV) in u_slice2 at 509.8 and 78.1 um. The gate cluster's outer rail, 2.59% before, is no longer the worst. A slice takes its current only where the top's M6 straps, 10.8 um apart, cross its M5 straps of 0.12 um, and its own run reads 0.19% because that run feeds the M5 straps along their whole length. The project's estimate at the tree stage (1.53%) counts no slice power and did not foresee it. Denser M6 straps over the slices, at the cost of M6 tracks for the channels that cross them, are the next attempt; it needs the top laid out again.
+
+Clock slew. Sign-off's clocks group fails at TT on 7 of 5,701 clock pins, 62.4 ps against 60, all on the leaf net clknet_3_7_0_clock_hub_tap_1 of hub tap 1: its BUFx12f reads 9.8 ps at its output, so the slew is the wire's, to 12 loads among which the egress FIFO register file's rclk (70.2 ps at SS there). The ECO stage's slew step takes only data nets, against 310 ps; a leaf split, or the step extended to clock nets against the 60 ps at TT, is the next attempt.
+
+The project's own checks on the same layout (sign-off's netlists and parasitics of this run):
+
+* flat timing passes in all four sessions: func SS setup +5.1 ps, hold +15.5 ps (+34.9 ps out of the slices, where the layout of 2dc9983 read -2.0 ps), func FF hold +5.7 ps, shift SS hold +13.3 ps, shift FF hold +5.7 ps;
+* clock table at SS without derate: core_clk 487.0 to 557.3 ps (471.6 to 569.9 ps on 2dc9983), hub 487.0 to 548.7 ps, the slices' means 540.4 to 543.3 ps (519.4 to 550.5 ps before), each slice 51.4 to 54.1 ps inside, port registers 7.0 ps from their mean, link_clk 122.9 to 162.6 ps; with derate each slice's skew 104.5 to 106.9 ps against 80 and core_clk's 122.5 ps against 100, latest arrival 585.1 ps (passes 595); at FF one miss, the derated skew of 103.6 ps against 100;
+* SLVT share 12.0% (slice 12.7%, top 7.9%), the top's utilization over its L 73.1%;
+* the views' early derate: lowest early share 0.8241 at SS and 0.8558 at FF against 0.82 (``make view-share``);
+* scan flush: 35 chains in 5,165 shift cycles at 10 ns pass, and the slice's 4 chains in 1,294 cycles; the four-state run passes, 1,812 samples and none unknown.
