@@ -1,7 +1,7 @@
 Rampion-SRA checks across the levels
 ====================================
 
-The sign-off command times each level on its own, with the slice as a Liberty view at the top, and it measures neither the clock tree across the levels nor the SLVT share of the whole design. Three scripts of the project cover those targets of the plan (Clocks, Floorplan and Budgets). Each reads the routed results of both levels, writes its figures to ``build/checks/``, and exits with a non-zero status when a target is missed or when an input cannot be read or is incomplete. Every figure is printed even when the check fails.
+The sign-off command times each level on its own, with the slice as a Liberty view at the top, and it measures neither the clock tree across the levels nor the SLVT share of the whole design. Three scripts of the project cover those targets of the plan (Clocks, Floorplan and Budgets), and a fourth holds the top's derate of the slice's timing views to the routed slice. Each reads the routed results of both levels, writes its figures to ``build/checks/``, and exits with a non-zero status when a target is missed or when an input cannot be read or is incomplete. Every figure is printed even when the check fails.
 
 ====================== ================================= ============================
 make target            script                            output in ``build/checks/``
@@ -9,7 +9,8 @@ make target            script                            output in ``build/check
 ``flat-timing``        ``scripts/flat_timing.tcl`` (sta) ``flat_timing.csv``, ``flat_timing/flat_MODE_CORNER.rpt`` and ``.paths``
 ``clock-table``        ``scripts/clock_table.tcl`` (sta) ``clock_table.txt``, ``clock_table.csv``
 ``cell-share``         ``scripts/cell_share.py``         ``cell_share.txt``
-``checks-selftest``    all three, on bad inputs          ``selftest/``
+``view-share``         ``scripts/view_early_ratio.tcl``  ``view_share/view_share_CORNER.csv``
+``checks-selftest``    all four, on bad inputs           ``selftest/``
 ====================== ================================= ============================
 
 Inputs
@@ -88,6 +89,8 @@ SLVT share and top utilization
 
 The top's utilization is the area of its slice instances, memories and standard cells (fill excluded) over the area of the die outline, which is read as a polygon from the database. No limit is set for it here.
 
+``view_early_ratio.tcl`` runs in OpenROAD on the routed slice alone, one corner a session (SS and FF), in the session that writes the slice's timing views (``flow/view_session.tcl``: its parasitics, its func SDC without the input driver, propagated clocks). For every output it writes the earliest and latest arrival and their ratio. The views carry one arc for each output, taken from its latest path, and the top's constraints give those arcs an early derate (``slice_view_early_derate``, read by the make target from ``constraints/rampion.tcl``); the script fails when that derate exceeds the lowest ratio at the corner, or when an output has no path.
+
 Self-test
 ---------
 
@@ -100,6 +103,7 @@ flat_black_box         a top that instantiates ``rampion_slice``, and a slice   
                        netlist whose module has another name
 clock_missing_netlist  a slice netlist that does not exist                      ``slice_netlist: cannot read``
 cell_share_slvt        a DEF of one SLVT and one RVT inverter, as both levels   ``SLVT share 50.0%``
+view_share_high        the routed slice at FF with an early derate of 0.99      ``exceeds the lowest early share``
 ====================== ======================================================== ======================================
 
 Present figures

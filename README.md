@@ -84,7 +84,7 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants` on the top and
 | `make top-place` ... `top-gds` | the same for the top, with `top-eco` between `top-route` and `top-final`: the ECO stage on the routed database (runs/top-eco) |
 | `make slice-views` | the routed slice's abstract and its timing view at each corner, each corner in a session of its own |
 | `make coverage`, `make coverage-selftest` | coverage of the bench's runs, and its check failing on bad inputs |
-| `make flat-timing`, `make clock-table`, `make cell-share` | flat timing of both netlists with each copy's parasitics, the clock table of the trunk and the nine regions, and the SLVT share with the L's utilization (doc/checks.rst) |
+| `make flat-timing`, `make clock-table`, `make cell-share`, `make view-share` | flat timing of both netlists with each copy's parasitics, the clock table of the trunk and the nine regions, the SLVT share with the L's utilization, and the slice views' early derate against the routed slice (doc/checks.rst) |
 | `make scan-flush`, `make xprop`, `make sim-selftest` | the scan flush of every chain at 100 MHz and the four-state Icarus run on the final netlists (doc/gatesim.rst) |
 | `make checks-selftest` | the own timing and share scripts failing on bad inputs |
 | `make check-floorplan` | the floorplan script on both placed levels |
