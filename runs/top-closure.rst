@@ -244,7 +244,7 @@ A dry run of the stage up to this step on ``rampion_t``'s routed database made 5
 Routed top with the new grid (rampion_w)
 ----------------------------------------
 
-``rampion_w`` is the top rebuilt from the floorplan at 3655fae: the grid of 6366ef8 with the gate root kept off the strap columns only (503ddf4), the views' early derate of 0.82 in the constraints (6fa0a4f) and the ECO stage with its clock trim and the corrected order of flavours (31d8fbc, 3655fae), at 8 threads. The floorplan kept out two strap columns in the root (153.2 and 158.6 um), and the gates stand along the outer rows as in ``rampion_t``; the grid added 4 V2s and 4 M3 bars on the outer rail. Stage times: placement 14 min, tree 11 min, global route 38 min, detailed route 102 min, ECO 44 min, final 2 min.
+``rampion_w`` is the top rebuilt from the floorplan at 3655fae: the grid of 6366ef8 with the gate root kept off the strap columns only (503ddf4), the views' early derate of 0.82 in the constraints (6fa0a4f) and the ECO stage with its clock trim and the corrected order of flavours (31d8fbc, 3655fae), at 8 threads. The run began before those commits had all landed: its floorplan and grid are those of 503ddf4, its placement read the constraints of 503ddf4, whose derate line differs from that of 6fa0a4f only in how it finds the slice's view (the same derate in the flow), every later stage those of 6fa0a4f, and the ECO stage ran the script of 3655fae. The floorplan kept out two strap columns in the root (153.2 and 158.6 um), and the gates stand along the outer rows as in ``rampion_t``; the grid added 4 V2s and 4 M3 bars on the outer rail. Stage times: placement 14 min, tree 11 min, global route 38 min, detailed route 102 min, ECO 44 min, final 2 min.
 
 * Placement: global route estimate with no overflow.
 * Tree stage: +0.5 ps setup at SS, +7.8 ps hold at FF.
