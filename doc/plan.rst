@@ -206,7 +206,7 @@ slice tree, pin to sinks                    200
 total                                       535
 =========================================== ==============
 
-As built, the hub's registers hang on ten regional taps of 80 um, each behind a delay chain of its own from the root, and each of the 13 memory clock pins has its own chain, so that the memories are clocked with the registers and not on a macro tree. The slice's tree is the tree builder's, with its two banks hung on the leaf nearest their clock pins. The router holds the clock layer range (M6 and M7 at the top) only on clock nets above the leaves, so the branches and trunk nets stay there while leaf nets route on M2 to M7. The delay chains run in repeated hops of at most 60 um, with their delay buffers grouped at the end of each hop and joined by short signal nets on the lower layers, so that a chain's delay does not follow its wire (run clock-chains). The branches' rule keeps the minimum width and doubles the spacing. Double width (64 nm) is not a width that M6 and M7 allow (32, 160, 288, 416 and 544 nm in their width tables), and the top's detailed route stalled on it.
+As built, the root buffer drives one delay stage and a second buffer of its size, and that buffer drives the nine gates and every chain, so that the stage lies on the clock path of every core_clk sink. Derated skew counts the late less the early arrival only below the deepest pin that two sinks share, and a stage laid once ahead of the gates takes the place of a stage on every chain and branch. The gate cluster then sees its clock about 50 ps later than the table's 40 ps from the root allows, which gives the gate enables more setup time and takes nothing from their hold, since the enable registers are clocked at the full insertion. The hub's registers hang on regional taps of 80 um, each behind a delay chain of its own from the root, and each of the 13 memory clock pins has its own chain, so that the memories are clocked with the registers and not on a macro tree. The slice's tree is the tree builder's, with its two banks hung on the leaf nearest their clock pins. The router holds the clock layer range (M6 and M7 at the top) only on clock nets above the leaves, so the branches and trunk nets stay there while leaf nets route on M2 to M7. The delay chains run in repeated hops of at most 60 um, with their delay buffers grouped at the end of each hop and joined by short signal nets on the lower layers, so that a chain's delay does not follow its wire (run clock-chains). The branches' rule keeps the minimum width and doubles the spacing. Double width (64 nm) is not a width that M6 and M7 allow (32, 160, 288, 416 and 544 nm in their width tables), and the top's detailed route stalled on it.
 
 The limit is 595 ps. Every core_clk sink, macros included, is to arrive within 515 to 560 ps at SS without derate, within 45 ps of each other inside one slice, and within 30 ps of the mean at registers on port paths. With the 5% derate the latest arrival is then 1.05 x 560 = 588 ps and the skew 588 - 0.95 x 515 = 99 ps, inside the limits of 595 and 100 ps. That budget leaves out the kit's capacitance ranges: early analysis takes each input pin's lower capacitance, and a register's early arrival lies about 6% under its late one with no derate, so where two sinks share only the root the derated skew comes to about 588 - 0.95 x 0.94 x 515 = 128 ps less the little credited at the root. The window alone therefore does not hold the derated skew over all core_clk sinks under 100 ps; the late arrivals of every region must lie within about 27 ps of each other for that (runs/top-closure). link_clk enters beside the link pins and has a local tree of about 150 ps against its limit of 350 ps. apb_clk has no insertion limit.
 

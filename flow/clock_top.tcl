@@ -294,7 +294,17 @@ if {[dict size $slice_gates] != 8 || $bank_gate eq ""} {
 set root_buffer [new_buffer clock_root $clock_root_buffer [expr {$corner_x - 1.0}] [expr {$corner_y - 1.5}]]
 [$root_buffer findITerm A] connect $core_net
 set root_net [new_net clock_root_net]
-[$root_buffer findITerm Y] connect $root_net
+# a shared delay behind the root buffer, whose last cell drives the gates and every chain: derated
+# skew over all core_clk sinks counts the late less the early arrival only below the deepest pin
+# that they share, so delay that every chain would carry on its own is laid once ahead of the split
+set root_point [list [expr {$corner_x - 1.0}] [expr {$corner_y - 1.5}]]
+if {$clock_shared_delays > 0} {
+  set root_head [new_net clock_root_head]
+  [$root_buffer findITerm Y] connect $root_head
+  build_chain clock_root_delay $root_head $root_net $clock_shared_delays $clock_root_buffer $root_point $root_point
+} else {
+  [$root_buffer findITerm Y] connect $root_net
+}
 foreach gate $gates {
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $root_net
@@ -322,7 +332,6 @@ puts "clock: $moved clock unit registers moved to the gate cluster"
 # placement spreads them over the hub and up both strips, so they hang on one tap per region, each
 # behind a chain of its own laid from the root toward the region; the chains set the regions apart
 # in delay by whole stages and bring every region to the same arrival
-set root_point [list [expr {$corner_x - 1.0}] [expr {$corner_y - 1.5}]]
 set regions {}
 foreach iterm $hub_registers {
   lassign [micron_point $iterm] x y
@@ -525,9 +534,10 @@ dict for {key chain} $chains {
 }
 
 # the link side of the register files
-# each clock pin gets a driver of its own beside the nearest leaf's, on that leaf's input net. a
+# each clock pin gets a driver of its own on the nearest leaf's input net, standing at the pin. a
 # register file's clock pin is 25 fF, and hung on the leaf itself it slowed the edge at that leaf's
-# flops to 123 ps at TT
+# flops to 123 ps at TT; a driver beside the leaf's, 28 um from the pin, left 61.3 ps at TT at the
+# egress FIFO's g_file[0] rclk on the routed top of d3b610a
 set link_leaves [leaf_nets $link_net]
 set memory_index 0
 foreach iterm $link_memory_pins {
@@ -536,7 +546,7 @@ foreach iterm $link_memory_pins {
     error "clock: no link_clk leaf for [[$iterm getInst] getName]"
   }
   set leaf_driver [lindex $best 2]
-  set driver [new_buffer clock_link_memory_$memory_index $clock_tap_driver {*}[micron_point [$leaf_driver findITerm Y]]]
+  set driver [new_buffer clock_link_memory_$memory_index $clock_tap_driver {*}[micron_point $iterm]]
   [$driver findITerm A] connect [[$leaf_driver findITerm A] getNet]
   set net [new_net clock_link_memory_net_$memory_index]
   [$driver findITerm Y] connect $net

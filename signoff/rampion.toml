@@ -1,14 +1,16 @@
 include = "signoff/rampion.limits.toml"
 design = "design.json"
 
-# the slice's views, which an early run may take from another build of the slice
+# the slice's views, which an early run may take from another build of the slice, and the top's
+# layout, which a run may take from another layout of the top
 [vars]
 slice_dir = "build/rampion_slice"
+top_dir = "build/rampion"
 
 [files]
-synth = "build/rampion/1_synth.v"
-odb = "build/rampion/final.odb"
-gds = "build/rampion/final.gds"
+synth = "$top_dir/1_synth.v"
+odb = "$top_dir/final.odb"
+gds = "$top_dir/final.gds"
 
 [[mode]]
 name = "func"

@@ -9,6 +9,13 @@ set clock_slice_insertion {132 155}
 # root buffer at the inside corner, which drives the nine gates and the hub's delay chains
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 
+# delay stages between the root buffer and the gates, shared by every core_clk sink, behind a second
+# root-sized driver. on the routed top of d3b610a the derated skew over all core_clk sinks read
+# 104.4 ps at SS with only the root buffer shared (11.2 ps credited). the branches carried four trim
+# stages of about 21 ps; three shared stages and the driver put the slice pins at 410 to 427 ps
+# with no trim stage left, against a goal of 394, so one stage goes ahead of the split
+set clock_shared_delays 1
+
 # delay chains ahead of the hub's trees, the memories and every branch; a small buffer gives a
 # fine step to trim arrivals by
 set clock_delay_buffer BUFx2_ASAP7_75t_L
