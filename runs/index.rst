@@ -369,14 +369,14 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - `top-closure`_
    * - top-root-feed
      - top
-     - b662599 (twin M5 columns over the gate root)
-     - global route
-     -
-     - -0.7
-     - -0.7
-     - +7.4
+     - b662599 (twin M5 columns over the gate root; ECO settings of 1740186)
+     - detailed route, ECO, final, sign-off's ir group alone (not recorded)
+     - 201,312 with fill
+     - +6.1
+     - 0.0
+     - +7.8 (after the ECO stage)
      - 0
-     -
+     - 0
      - 152,539
      - `top-closure`_
 

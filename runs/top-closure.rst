@@ -329,3 +329,10 @@ The project's own checks on the same layout (sign-off's netlists and parasitics 
 * scan flush: 35 chains in 5,165 shift cycles at 10 ns pass, and the slice's 4 chains in 1,294 cycles; the four-state run passes, 1,812 samples and none unknown.
 
 The slice is the one signed off at 07aa640, so its views and the views' early share (0.8241 at SS, 0.8558 at FF, ``make view-share``) are those of the runs before.
+
+Routed top with the gate root fed (rampion_y)
+---------------------------------------------
+
+``rampion_y`` is the top of b662599 (twin M5 columns over the gate root) taken on from its global-route database of the pass before, at 8 threads, with the ECO settings of 1740186. Detailed routing ended with no violations after 13 iterations (15,136 at the first, 15 at the eleventh and twelfth) in 107 minutes, beside another layout's runs on the same cores. The routed extraction read -0.5 ps setup at SS and -3.1 ps hold at FF; the clock trim made 58 flavour swaps (hub taps 505.6 to 561.8 ps before and 535.3 to 551.9 ps after, slice pins 381.6 to 404.0 ps before and 397.5 to 400.3 ps after, goal 398.6 ps), the setup step sized three cells, and the stage ended at +6.1 ps setup at SS, +12.1 ps hold at SS and +7.8 ps at FF, with one data net over the stage's 310 ps slew limit at SS (the kit's limit is 320 ps).
+
+Sign-off's ir group alone on it (``signoff run signoff/rampion.toml -D top_dir=build/rampion_y --only ir -j 6``, no sign-off and not recorded): VDD 1.30% (9.12 mV at clock_hub_delay_4_0, 149.74, 120.96 um) and VSS 1.33% (9.34 mV at clock_root, 150.93, 121.23 um), both under the locked 2%, where ``rampion_x`` had read 1.96% and 2.09% at the same point. The group failed only on its pending row, which no longer covers a miss, so the row is taken out of ``signoff/pending``. The other groups were not run on this layout; it is not the layout of the current flow, whose tree differs (next section).
