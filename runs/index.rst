@@ -379,6 +379,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `top-closure`_
+   * - top-shared-stage
+     - top
+     - 3635503 (one trunk stage shared by every core_clk sink; placement of ``rampion_y``)
+     - detailed route, ECO, final, sign-off's clocks group alone (not recorded)
+     - 200,522 with fill
+     - -0.5
+     - -0.5
+     - +5.1 (after the ECO stage)
+     - 0
+     - 0
+     - 152,539
+     - `top-closure`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst
