@@ -14,7 +14,7 @@ The top was laid out again from the floorplan at d3b610a (build folder `rampion_
 
 * ir: VSS 2.09% at the clock root against the locked limit of 2% (VDD 1.96% passes there); the slices now read 0.60 to 0.75%. The clock root and the first cell of every delay chain stand in the gate root's rows, midway between M5 columns 5.4 um apart. b662599 twins those columns over the gate root. The top laid out with it (`rampion_y`) was routed (no violations, +6.1 ps setup at SS and +7.8 ps hold at FF after the ECO stage), and sign-off's ir group alone on it reads VDD 1.30% and VSS 1.33%, both under 2%; its other groups were not run, and the ir row is out of `signoff/pending`.
 
-Flat timing across both netlists passes in both modes at both corners (setup +10.4 ps at SS, hold +11.5 ps at SS and +8.3 ps at FF in func, +7.5 and +8.1 ps in shift). The clock table now takes a sink's insertion as its late arrival and credits the part of the clock path that a region's sinks share when it gives their skew, as static timing does (doc/checks.rst): the kit's Liberty gives each input pin a capacitance range, so a register's early arrival lies about 6% under its late one with no derate, and the table had counted that difference on the shared trunk and branch as skew. On `rampion_x` every target of the table passes but the derated skew over all core_clk sinks at SS, 104.4 ps against 100 (111.5 ps on 3655fae): core_clk arrives at 526.2 to 558.9 ps late without derate, each slice's skew is 31.3 ps (42.6 ps with derate), port registers lie 9.8 ps from their mean, and at FF the derated skew is 100.0 ps. The hub's chains and the slices' branches part at the root, so little is credited there, and with the derate and the capacitance range the late arrivals of every region must lie within about 27 ps of each other to meet 100 ps; the plan's budget had left the capacitance range out.
+Flat timing across both netlists on `rampion_x` passes in both modes at both corners (setup +10.4 ps at SS, hold +11.5 ps at SS and +8.3 ps at FF in func, +7.5 and +8.1 ps in shift). The clock table now takes a sink's insertion as its late arrival and credits the part of the clock path that a region's sinks share when it gives their skew, as static timing does (doc/checks.rst): the kit's Liberty gives each input pin a capacitance range, so a register's early arrival lies about 6% under its late one with no derate, and the table had counted that difference on the shared trunk and branch as skew. On `rampion_x` every target of the table passes but the derated skew over all core_clk sinks at SS, 104.4 ps against 100 (111.5 ps on 3655fae): core_clk arrives at 526.2 to 558.9 ps late without derate, each slice's skew is 31.3 ps (42.6 ps with derate), port registers lie 9.8 ps from their mean, and at FF the derated skew is 100.0 ps. The hub's chains and the slices' branches part at the root, so little is credited there, and with the derate and the capacitance range the late arrivals of every region must lie within about 27 ps of each other to meet 100 ps; the plan's budget had left the capacitance range out.
 
 The derated skew miss has a fix in the flow (3635503): one delay stage and a second root-sized buffer now stand behind the root buffer, ahead of the gates, so that every core_clk sink shares them and static timing credits their late less early arrival. The top laid out with it from `rampion_y`'s placement (`rampion_z`, runs/top-closure) routed with no violations, and the clock table on its final netlist and extraction passes every target at both corners: core_clk 528.0 to 555.6 ps late at SS, each slice's skew 31.3 ps (42.6 ps with derate), port registers 7.7 ps from their mean, and the derated skew over all core_clk sinks 95.7 ps at SS and 97.1 ps at FF, with 17.8 ps credited at the shared stage. That layout misses setup at SS by 0.5 ps on one path, into the enable register of slice gate 1, after the ECO stage's reroute, and it has no whole sign-off run yet.
 
