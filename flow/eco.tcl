@@ -2,7 +2,13 @@ source $::env(FLOW_ROOT)/flow/load.tcl
 source $root/flow/settings/place.tcl
 source $root/flow/settings/route.tcl
 source $root/flow/settings/eco.tcl
-read_db $out/5_2_route.odb
+
+# a pass reads one routed database with its extraction and writes the next: the first from the
+# detailed route, a second from the first's result. cells and reports carry the pass's name
+set eco_from [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "5_2_route"}]
+set eco_to [expr {[info exists ::env(FLOW_ECO_TO)] ? $::env(FLOW_ECO_TO) : "5_3_eco"}]
+set eco_name [expr {[info exists ::env(FLOW_ECO_NAME)] ? $::env(FLOW_ECO_NAME) : "eco"}]
+read_db $out/$eco_from.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [dict get $route_layers $level] signal_low signal_high clock_low clock_high
@@ -12,7 +18,7 @@ source $root/flow/settings/rc.tcl
 
 # the extraction of the routed database, written by a session of its own, read for each corner
 foreach corner $corners {
-  read_spef -corner $corner $out/5_2_route.spef
+  read_spef -corner $corner $out/$eco_from.spef
 }
 set ::clock_tree_built 1
 proc eco_constraints {} {
@@ -161,22 +167,22 @@ proc faster_masters {master} {
 }
 
 proc eco_summary {stage} {
-  global out eco_slew_limit
+  global out eco_slew_limit eco_name
   set lines [list [format "setup_wns_ss_ps %.1f" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]]]
   foreach corner {SS FF} {
     lappend lines [format "hold_wns_[string tolower $corner]_ps %.1f" \
       [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
   }
-  lappend lines "slew_over_${eco_slew_limit}_ss [llength [slew_pins $out/reports/eco_${stage}_slew.rpt]]"
-  set handle [open $out/reports/eco_${stage}_summary.txt w]
+  lappend lines "slew_over_${eco_slew_limit}_ss [llength [slew_pins $out/reports/${eco_name}_${stage}_slew.rpt]]"
+  set handle [open $out/reports/${eco_name}_${stage}_summary.txt w]
   puts $handle [join $lines \n]
   close $handle
-  puts "eco $stage: [join $lines {, }]"
+  puts "$eco_name $stage: [join $lines {, }]"
 }
 
 eco_summary in
-report_checks -scenes SS -path_delay min -group_path_count 10 -digits 1 > $out/reports/eco_in_hold_ss.rpt
-report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $out/reports/eco_in_hold_ff.rpt
+report_checks -scenes SS -path_delay min -group_path_count 10 -digits 1 > $out/reports/${eco_name}_in_hold_ss.rpt
+report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $out/reports/${eco_name}_in_hold_ff.rpt
 
 source $root/flow/eco_clock.tcl
 eco_summary clock
@@ -184,7 +190,7 @@ eco_summary clock
 # cells of an earlier pass stay where they are
 set earlier {}
 foreach inst [$block getInsts] {
-  if {[string match eco_* [$inst getName]]} {
+  if {[regexp {^eco\d*_} [$inst getName]]} {
     dict set earlier [$inst getName] 1
   }
 }
@@ -234,7 +240,7 @@ set count 0
 # take the upsized buffers further
 for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
   set nets {}
-  foreach name [slew_pins $out/reports/eco_slew_$round.rpt] {
+  foreach name [slew_pins $out/reports/${eco_name}_slew_$round.rpt] {
     set net [[find_iterm $name] getNet]
     dict set nets [$net getName] $net
   }
@@ -268,7 +274,7 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
         puts [format "eco slew: repeater at %.1f %.1f on %s, %.0f um, setup %.1f ps" {*}$location $net_name \
           [net_span $net] $slack]
         insert_buffer -net [get_nets $net_name] -buffer_cell $eco_repeater_cell -location $location \
-          -buffer_name eco_repeater_$count -net_name eco_repeater_net_$count
+          -buffer_name ${eco_name}_repeater_$count -net_name ${eco_name}_repeater_net_$count
         continue
       }
       set target ""
@@ -311,7 +317,7 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
     incr edits
     puts [format "eco slew: %s behind the driver of %s, setup %.1f ps" $eco_slew_buffer $net_name $slack]
     insert_buffer -net [get_nets $net_name] -buffer_cell $eco_slew_buffer -location $location \
-      -buffer_name eco_slew_$count -net_name eco_slew_net_$count
+      -buffer_name ${eco_name}_slew_$count -net_name ${eco_name}_slew_net_$count
   }
   if {$edits == 0} {
     break
@@ -419,6 +425,65 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
   }
 }
 
+# setup by repeater: where an endpoint still misses eco_setup_target after the sizing, by at most
+# eco_setup_reach, the first stage from the endpoint back along its worst path whose output edge is
+# slower than eco_split_slew on a net of one load longer than eco_split_span gets a repeater halfway
+# along that net. such a stage's delay comes from the wire, which no size of the cell takes away: on
+# the routed top of 3635503 (rampion_z) a regional gate's enable register at the root missed setup
+# by 0.5 ps behind an AO21x2 in SLVT at 67 um from it, with a 130 ps edge at its output and 158 ps at
+# the register. the two nets that the repeater leaves have no extraction in this session, so the
+# step measures nothing here; the extraction after the route does. hold at the stage's output keeps
+# eco_split_hold_floor at both corners, since the repeater delays the short paths through it too
+set splits 0
+foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $eco_setup_target] {
+  set end_pin [$path pin]
+  set end_name [get_full_name $end_pin]
+  set slack [expr {1e12 * [$path slack]}]
+  if {$slack < -$eco_setup_reach} {
+    continue
+  }
+  set worst [[lindex [find_timing_paths -to $end_pin -path_delay max -scenes SS -sort_by_slack -group_path_count 1] 0] path]
+  set start [[$worst start_path] pin]
+  foreach pin [$worst pins] {
+    if {$pin eq $start} {
+      break
+    }
+    if {![$pin is_driver] || [$pin is_top_level_port]} {
+      continue
+    }
+    set iterm [find_iterm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      continue
+    }
+    set edge [get_property $pin slew_max]
+    set span [net_span $net]
+    if {$edge < $eco_split_slew || $span < $eco_split_span} {
+      continue
+    }
+    set hold [hold_slack $pin]
+    if {$hold < $eco_split_hold_floor} {
+      puts [format "eco setup: %s left at %.1f ps, %s (%.0f um, %.1f ps edge) has hold %.1f ps" \
+        $end_name $slack [$net getName] $span $edge $hold]
+      lappend skipped "split $end_name"
+      break
+    }
+    set location [repeater_location $net $iterm]
+    incr count
+    incr splits
+    puts [format "eco setup: repeater at %.1f %.1f on %s (%.0f um, %.1f ps edge), %s at %.1f ps, hold %.1f ps" \
+      {*}$location [$net getName] $span $edge $end_name $slack $hold]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $eco_split_cell -location $location \
+      -buffer_name ${eco_name}_split_$count -net_name ${eco_name}_split_net_$count
+    break
+  }
+}
+puts "eco setup: $splits repeaters on wire-bound stages"
+
 # setup by skew: a register whose input still misses after the sizing, by at most eco_setup_reach,
 # gets a delay cell ahead of its clock pin. the cell stays only where the endpoint gains, every path
 # that the register launches keeps eco_setup_target and hold at its inputs keeps the margin. on the
@@ -437,6 +502,20 @@ proc min_hold {pins} {
     set slack [expr {min($slack, [hold_slack $pin])}]
   }
   return $slack
+}
+# the latest late arrival at a register clock pin of each clock before the step. a delay cell must
+# not take its register past it, so that neither a clock's window nor its derated skew grows. the
+# hub's sinks spread over 21.3 ps at SS without derate on rampion_z, and the delay cell adds about
+# 24 ps there, so it can take a hub register past every other core_clk sink
+set clock_latest {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  foreach clock [get_property $pin clocks] {
+    set clock_name [get_name $clock]
+    if {![dict exists $clock_latest $clock_name] || $arrival > [dict get $clock_latest $clock_name]} {
+      dict set clock_latest $clock_name $arrival
+    }
+  }
 }
 set skews {}
 foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1000 \
@@ -469,9 +548,9 @@ foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group
     continue
   }
   incr count
-  set cell_name eco_skew_$count
+  set cell_name ${eco_name}_skew_$count
   insert_buffer -load_pins [get_pins [$clock_iterm getName]] -buffer_cell $eco_skew_cell \
-    -location [pin_location $clock_iterm] -buffer_name $cell_name -net_name eco_skew_net_$count
+    -location [pin_location $clock_iterm] -buffer_name $cell_name -net_name ${eco_name}_skew_net_$count
   # the buffer's name as the resizer gave it, from the clock pin's new driver
   set clock_net [$clock_iterm getNet]
   set buffer NULL
@@ -488,10 +567,18 @@ foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group
   set after [setup_slack [get_pins $end_name] -to]
   set launched [min_setup $launches]
   set hold [min_hold $inputs]
-  if {$after < $slack + 1 || $launched < $eco_setup_target || $hold < $eco_hold_margin} {
+  set clock_pin [get_pins [$clock_iterm getName]]
+  set arrival [get_property $clock_pin arrival_max_rise]
+  set late 0
+  foreach clock [get_property $clock_pin clocks] {
+    if {![dict exists $clock_latest [get_name $clock]] || $arrival > [dict get $clock_latest [get_name $clock]]} {
+      set late 1
+    }
+  }
+  if {$after < $slack + 1 || $launched < $eco_setup_target || $hold < $eco_hold_margin || $late} {
     remove_buffers [get_cells $cell_name]
-    puts [format "eco skew: %s left at %.1f ps, with the cell %.1f ps, launched paths %.1f ps, hold %.1f ps" \
-      $end_name $slack $after $launched $hold]
+    puts [format "eco skew: %s left at %.1f ps, with the cell %.1f ps, launched paths %.1f ps, hold %.1f ps, clock %.1f ps" \
+      $end_name $slack $after $launched $hold $arrival]
     lappend skipped "skew $end_name"
     continue
   }
@@ -514,7 +601,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     }
   }
   puts "eco hold round $round: [dict size $ends] endpoints under $eco_hold_margin ps"
-  set handle [open $out/reports/eco_hold_$round.txt w]
+  set handle [open $out/reports/${eco_name}_hold_$round.txt w]
   set inserted 0
   dict for {name slack} $ends {
     puts $handle [format "%s %.1f" $name $slack]
@@ -532,7 +619,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
     incr count
     incr inserted
     insert_buffer -load_pins [get_pins $name] -buffer_cell $eco_hold_cell -location [pin_location $iterm] \
-      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+      -buffer_name ${eco_name}_hold_$count -net_name ${eco_name}_hold_net_$count
   }
   close $handle
   if {$inserted == 0} {
@@ -543,7 +630,7 @@ for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
 # legalise the new and resized cells alone, every other cell held where it stands
 set changed $resized
 foreach inst [$block getInsts] {
-  if {[string match eco_* [$inst getName]] && ![dict exists $earlier [$inst getName]]} {
+  if {[regexp {^eco\d*_} [$inst getName]] && ![dict exists $earlier [$inst getName]]} {
     dict set changed [$inst getName] 1
   }
 }
@@ -579,11 +666,11 @@ dict for {name net} $rerouted {
   }
 }
 puts "eco: [dict size $rerouted] nets to route"
-global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $out/reports/${eco_name}_congestion.rpt
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
 }
-write_db $out/5_3_eco_grt.odb
+write_db $out/${eco_to}_grt.odb
 
 # an ECO route can stop on a pin without access (DRT-1231) on nets it did not touch; their wires go
 # too and the route runs once more
@@ -592,7 +679,7 @@ while 1 {
   incr attempts
   utl::teeStringBegin
   set failed [catch {
-    detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $droute_iterations -verbose 1
+    detailed_route -output_drc $out/reports/${eco_name}_drc.rpt -droute_end_iter $droute_iterations -verbose 1
   } message]
   set route_log [utl::teeStringEnd]
   if {!$failed} {
@@ -608,7 +695,7 @@ while 1 {
     }
   }
   if {[dict size $nets] == 0} {
-    write_db $out/5_3_eco_failed.odb
+    write_db $out/${eco_to}_failed.odb
     error "eco route: $message"
   }
   puts "eco route: DRT-1231, [dict size $nets] more nets routed afresh: [dict keys $nets]"
@@ -622,7 +709,7 @@ if {[llength $counts] == 0} {
   error "eco route: no violation count in its log"
 }
 set violations [lindex $counts end]
-set handle [open $out/reports/eco_route_summary.txt w]
+set handle [open $out/reports/${eco_name}_route_summary.txt w]
 puts $handle "cells_changed [dict size $changed]\ncells_resized [dict size $resized]\nnets_rerouted [dict size $rerouted]"
 puts $handle "route_violations $violations\nroute_complete [design_is_routed]\nroute_attempts $attempts"
 foreach entry $skipped {
@@ -630,22 +717,22 @@ foreach entry $skipped {
 }
 close $handle
 if {$violations > 0 || ![design_is_routed]} {
-  write_db $out/5_3_eco_failed.odb
+  write_db $out/${eco_to}_failed.odb
   error "eco route: $violations violations, complete [design_is_routed]"
 }
 
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-write_db $out/5_3_eco.odb
+write_db $out/$eco_to.odb
 
 # the result extracted again, after the write since extraction drops the router's patches
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/5_3_eco.spef
+write_spef $out/$eco_to.spef
 foreach corner $corners {
-  read_spef -corner $corner $out/5_3_eco.spef
+  read_spef -corner $corner $out/$eco_to.spef
 }
 eco_summary out
-report_checks -scenes SS -path_delay min -group_path_count 10 -digits 1 > $out/reports/eco_out_hold_ss.rpt
-report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $out/reports/eco_out_hold_ff.rpt
-report_checks -scenes SS -path_delay max -group_path_count 10 -digits 1 > $out/reports/eco_out_setup_ss.rpt
+report_checks -scenes SS -path_delay min -group_path_count 10 -digits 1 > $out/reports/${eco_name}_out_hold_ss.rpt
+report_checks -scenes FF -path_delay min -group_path_count 10 -digits 1 > $out/reports/${eco_name}_out_hold_ff.rpt
+report_checks -scenes SS -path_delay max -group_path_count 10 -digits 1 > $out/reports/${eco_name}_out_setup_ss.rpt

@@ -180,7 +180,7 @@ dict for {key pins} $clock_sinks {
   }
   lappend clock_report [format "%-10s %5d sinks  %6.1f -> %6.1f ps, goal %.1f" $key [llength $pins] $before $mean $goal]
 }
-set handle [open $out/reports/eco_clock.txt w]
+set handle [open $out/reports/${eco_name}_clock.txt w]
 puts $handle "chain means at SS without derate (a slice's at its clock pin), tolerance $eco_clock_tolerance ps"
 puts $handle [join $clock_report \n]
 close $handle

@@ -193,8 +193,14 @@ $(eval $(call flow_stage,$(FLOW_TOP_DIR),rampion,5_2_extract,5_2_route.odb,5_2_r
   flow/settings/rc.tcl $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) FLOW_EXTRACT=5_2_route))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),rampion,5_3_eco,5_2_route.odb,5_3_eco.odb,flow/eco.tcl,\
   $(FLOW_ECO_IN) $(FLOW_TOP_DIR)/5_2_route.spef $(FLOW_TOP_SDC) $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV)))
-$(eval $(call flow_stage,$(FLOW_TOP_DIR),rampion,6_final,5_3_eco.odb,final.odb,flow/finish.tcl,\
-  $(FLOW_FINISH_IN) $(FLOW_TOP_SDC) $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) FLOW_ROUTED=5_3_eco))
+# a second pass of the same script on the first pass's database and extraction, since the first
+# pass's reroute costs the paths that it mends a few ps (8.6 ps on one gate enable of rampion_z)
+$(FLOW_TOP_DIR)/5_3_eco.spef: $(FLOW_TOP_DIR)/5_3_eco.odb ;
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),rampion,5_4_eco,5_3_eco.odb,5_4_eco.odb,flow/eco.tcl,\
+  $(FLOW_ECO_IN) $(FLOW_TOP_DIR)/5_3_eco.spef $(FLOW_TOP_SDC) $(FLOW_SLICE_VIEWS),\
+  $(FLOW_TOP_ENV) FLOW_ECO_FROM=5_3_eco FLOW_ECO_TO=5_4_eco FLOW_ECO_NAME=eco2))
+$(eval $(call flow_stage,$(FLOW_TOP_DIR),rampion,6_final,5_4_eco.odb,final.odb,flow/finish.tcl,\
+  $(FLOW_FINISH_IN) $(FLOW_TOP_SDC) $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) FLOW_ROUTED=5_4_eco))
 
 # gds: the routed DEF with the kit's cell layouts, and the slice's own at the top; the memories have
 # no layout in the kit
@@ -227,6 +233,6 @@ slice-gds: $(FLOW_SLICE_DIR)/final.gds
 top-cts: $(FLOW_TOP_DIR)/5_cts.odb
 top-grt: $(FLOW_TOP_DIR)/5_1_grt.odb
 top-route: $(FLOW_TOP_DIR)/5_2_route.odb
-top-eco: $(FLOW_TOP_DIR)/5_3_eco.odb
+top-eco: $(FLOW_TOP_DIR)/5_4_eco.odb
 top-final: $(FLOW_TOP_DIR)/final.odb
 top-gds: $(FLOW_TOP_DIR)/final.gds

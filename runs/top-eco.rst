@@ -1,7 +1,9 @@
 Top ECO on the routed database
 ==============================
 
-Hold, slew and small setup misses left after detailed routing are mended on the routed database by a stage of the flow (flow/eco.tcl, settings in flow/settings/eco.tcl), which reads that database's own extraction, written by a session of its own (flow/extract.tcl). The stage times the database at SS and FF. On a net over 310 ps of slew it upsizes a weak buffer, gives a BUFx12f or larger driver of a net that spans more than 100 um a repeater (BUFx6f in RVT), and puts a BUFx6f behind any other driver. An endpoint that misses setup at SS by up to 20 ps has the cells of its worst path moved to a faster flavour or a larger size, one cell at a time, until it keeps 5 ps. A register whose input still misses by up to 20 ps after that gets a BUFx2 (RVT) ahead of its clock pin, kept only where the endpoint gains, the paths that the register launches keep 5 ps and hold at its inputs keeps 5 ps at both corners (added in 8de376c, run top-closure). A BUFx2 (RVT) then goes ahead of every load pin with less than 5 ps of hold at either corner. The stage holds every other cell in place while the new and resized cells are legalised, routes only the nets of the changed cells again, and stops on any router violation or open. A cell goes in only where setup at SS keeps 40 ps (20 ps for a slew buffer or a repeater). A resized cell must keep hold at SS and FF above 5 ps and leave the paths through its inputs no worse, and registers and the cells of the clock tree are never resized. Earlier trials of ``repair_timing`` on a routed database had stopped with RSZ-0074 or crashed in the global router's callback (run slice-full-route); ``insert_buffer`` and ``replace_cell`` inside an incremental global route did neither.
+Hold, slew and small setup misses left after detailed routing are mended on the routed database by a stage of the flow (flow/eco.tcl, settings in flow/settings/eco.tcl), which reads that database's own extraction, written by a session of its own (flow/extract.tcl). The stage times the database at SS and FF. On a net over 310 ps of slew it upsizes a weak buffer, gives a BUFx12f or larger driver of a net that spans more than 100 um a repeater (BUFx6f in RVT), and puts a BUFx6f behind any other driver. An endpoint that misses setup at SS by up to 40 ps has the cells of its worst path moved to a faster flavour or a larger size, one cell at a time, until it keeps 5 ps. Where such an endpoint still keeps less than 5 ps after that, the first stage back from it whose output edge is slower than 100 ps at SS on a net of one load spanning 40 um or more gets a repeater halfway along the net (BUFx6f in SLVT), as long as hold at that stage's output keeps 20 ps at both corners; the two nets it leaves have no extraction in the session, so the stage does not measure that gain itself. A register whose input still misses by up to 40 ps after that gets a BUFx2 (RVT) ahead of its clock pin, kept only where the endpoint gains, the paths that the register launches keep 5 ps, hold at its inputs keeps 5 ps at both corners and its clock arrives no later than the latest register clock pin of its clock did before the step (added in 8de376c, run top-closure; the last condition keeps the clock table's window and derated skew). A BUFx2 (RVT) then goes ahead of every load pin with less than 5 ps of hold at either corner. The stage holds every other cell in place while the new and resized cells are legalised, routes only the nets of the changed cells again, and stops on any router violation or open. A cell goes in only where setup at SS keeps 40 ps (20 ps for a slew buffer or a repeater). A resized cell must keep hold at SS and FF above 5 ps and leave the paths through its inputs no worse, and registers and the cells of the clock tree are never resized. Earlier trials of ``repair_timing`` on a routed database had stopped with RSZ-0074 or crashed in the global router's callback (run slice-full-route); ``insert_buffer`` and ``replace_cell`` inside an incremental global route did neither.
+
+The flow runs the stage twice on the top (``make top-eco``): the first pass from the detailed route and its extraction (5_3_eco), the second from the first pass's database and the extraction that the first pass writes of its own result (5_4_eco, whose cells and reports carry the prefix eco2). The second pass was added because the first pass's reroute costs the paths that it mends some of their margin: on ``rampion_z`` (run top-closure) the enable register of slice gate 1 read +8.1 ps in the first pass's session after its sizing and -0.5 ps on the extraction after the reroute.
 
 Trial on the first routed top
 -----------------------------

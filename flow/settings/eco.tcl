@@ -52,3 +52,11 @@ set eco_skew_cell BUFx2_ASAP7_75t_R
 # middle by flavours alone, as long as setup at SS keeps this floor (or its worst before the trim)
 set eco_clock_tolerance 3
 set eco_clock_setup_floor 5
+
+# a stage on a path still short of eco_setup_target after the sizing, with an output edge slower
+# than eco_split_slew (ps, at SS) on a net of one load that spans eco_split_span (um, half
+# perimeter), gets a repeater halfway, as long as hold at its output keeps eco_split_hold_floor (ps)
+set eco_split_slew 100
+set eco_split_span 40
+set eco_split_cell BUFx6f_ASAP7_75t_SL
+set eco_split_hold_floor 20
