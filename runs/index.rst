@@ -391,6 +391,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `top-closure`_
+   * - top-second-eco
+     - top
+     - a4e9c24 (second ECO pass on the first-pass database of top-shared-stage)
+     - ECO, final, GDS, sign-off's whole run (recorded, SIGNOFF PASS)
+     - 200,522 with fill
+     - +2.9
+     - 0.0
+     - +5.1 (sign-off's)
+     - 0
+     - 0
+     - 152,539
+     - `top-closure`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

@@ -5,19 +5,19 @@ rampion,bench_line_rate,1
 rampion,bench_local_rate,1
 rampion,bench_snoop_latency,11
 rampion,bench_snoop_rate,1
-rampion,cell_area_um2,4973.94
+rampion,cell_area_um2,5185.27
 rampion,core_area_um2,395362
 rampion,die_area_um2,396048
 rampion,excepted_endpoints,654
 rampion,exceptions,17
-rampion,hold_slack_ns,0.006817
+rampion,hold_slack_ns,0.005116
 rampion,max_delays_ns,10.8888
 rampion,period_ns,0.8888
-rampion,power_mw,248.62
-rampion,setup_slack_ns,0.010446
+rampion,power_mw,248.595
+rampion,setup_slack_ns,0.002885
 rampion,synth_cells,24424
 rampion,timed_endpoints,27264
-rampion,wire_length_um,751958
+rampion,wire_length_um,850904
 rampion_slice,bench_cycles,4607
 rampion_slice,bench_dirty_latency,13
 rampion_slice,bench_line_rate,1
