@@ -17,6 +17,8 @@ The top's last layouts, each from the one before (runs/top-closure):
 * `rampion_z` (3635503, from `rampion_y`'s placement) puts one delay stage and a second root-sized buffer behind the root buffer, ahead of the gates, so that every core_clk sink shares them and static timing credits their late less early arrival (17.8 ps). The clock table on it passes every target, but the ECO stage's reroute left setup at SS 0.5 ps short, into the enable register of slice gate 1.
 * `rampion_z2` is `rampion_z`'s ECO database taken through a second pass of the stage (a4e9c24, runs/top-eco), which sized three buffers on that path: +2.9 ps setup at SS and +5.1 ps hold at FF after its reroute. Sign-off's whole run on it passes, and so does every one of the project's own scripts: flat timing in both modes at both corners (setup +2.9 ps at SS, hold +14.4 ps at SS and +5.1 ps at FF in func, +15.3 and +5.1 ps in shift), the clock table at SS and FF (core_clk 528.0 to 555.6 ps late without derate, 31.3 ps inside each slice, port registers 7.6 ps from their mean, derated skew 95.7 ps at SS and 97.1 ps at FF), the SLVT share (12.1%), the scan flush and the four-state run.
 
+No build of this commit from an empty `build/` (`make signoff`) has run to the end. The signed-off layout was built stage by stage from the databases of the layouts before it. A run of this commit's flow from synthesis through the tree stage (build folder `repro`, the signed-off slice's views given, not rebuilt) gave byte for byte the same synthesized netlist, floorplan, grid and placement as `rampion_y` and the same tree database as `rampion_z`. After the tree, the global route, detailed route and extraction scripts are those of 3635503. For its first pass, the ECO stage of a4e9c24 differs from 3635503's only in steps that found nothing to act on in `rampion_z`'s first pass. The stages after the tree were not run again.
+
 Four RTL changes were made after the freeze, each with the run that called for it: each slice's reset copy stands on its own (57a45d0), the device snoop channel has a register stage in the top ahead of each slice's staging (260a0af), the slices' configuration copies follow the core copy one cycle later with no load enable (74f5976), and the crossbar's snoop and local request channels pass one register stage per leg (the commit after 8ff7c5f), which makes a snoop response 11 core cycles and the first dirty beat 13. The last three came from the top's timing (runs/top-pipeline), and their review rows are T1, T2 and C1 to C5 in `doc/design_review.rst`. The bench was changed twice: to drive hsnp after the model call, around a Verilator 5.046 fault (67dbe47), and to hold lsnp low while every slice sends device snoops (260a0af).
 
 | target | specification | measured | run, commit |
