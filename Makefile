@@ -6,15 +6,16 @@ include model/model.mk
 include scripts/coverage.mk
 include scripts/sim.mk
 include scripts/checks.mk
+include formal/formal.mk
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci
 
 .PHONY: ci function early early-slice early-top
 
-# every landing: lock, design files, bench and mutants, coverage; the slice through placement; early checks on
-# both levels
-ci: function coverage early check-floorplan-slice
+# every landing: lock, design files, bench and mutants, coverage, the survivor proofs; the slice through
+# placement; early checks on both levels
+ci: function coverage formal early check-floorplan-slice
 
 function:
 	$(SIGNOFF) run signoff/rampion_slice.toml --only lock,design --out $(CI_OUT)/function_slice

@@ -44,8 +44,19 @@ The survivors change nothing that the interface manual specifies:
 * a stuck bit 4 of a crossbar snoop credit count, which never exceeds REQ_DEPTH (8),
 * a stuck bit of the egress round-robin mask, which changes only the order of messages of different slices, and that order is free,
 * the data buffer's gate enable and one slice gate's test enable held at 1, which cost only power,
-* a new-head flag raised when the snoop queue empties, which the hold does not read in the following cycle,
-* the valid bit of one parked-order entry ignored in its match, which changes nothing because a removed slot is always in the order.
+* a new-head flag raised when the snoop queue empties, which the hold does not read in the following cycle (survivor 101, proven below),
+* the valid bit of one parked-order entry ignored in its match, which changes nothing while a removed slot is always in the order (survivor 106, proven below on one assumption).
+
+Survivor proofs
+~~~~~~~~~~~~~~~
+
+``make formal`` proves the last two of these claims with SymbiYosys by k-induction, each on a copy of the module with the survivor's change applied at run time, beside the unchanged module on the same inputs. It takes about 3.5 minutes and CI runs it.
+
+For survivor 101 the slice's snoop queue (8 entries) drives both copies of the snoop order, and every other input is free, local queue included. Nothing is assumed beyond a reset in the first cycle. The proof shows the hold equal in both copies at every cycle, with the two facts that carry it: the new-head flags differ only while the queue is empty, and the kept masks differ only while the fresh mask is selected.
+
+For survivor 106 the slot table with its parked order drives a changed copy of the order from the same insert, remove and slot. The proof shows the order's head valid equal in both, and its head equal whenever the head is valid. It holds only under one assumption, which is not proven: the slot table is never asked to park a slot that is already parked. That rests on the device cache answering each device snoop exactly once, as the interface manual requires, and on done events naming only slots whose line went out, both outside the proof's scope. Under it the proof also shows that the valid entries are contiguous from entry 0 and as many as the parked slots, that they are distinct, and that a slot is in the order exactly when it is parked. The facts are split over eight runs, each proving one group from all of them a cycle earlier, so that each run stays under a minute. The equal head is checked only while the head is valid, because the drain and the busy flag read it only then. That reading of the slot table and arbiter is not proven.
+
+Each proof is seen to fail on a change that alters behaviour: the snoop queue's pop stuck at 1 in the same term gives a counterexample on the hold at step 2, and entry 1's valid held at 0 in its match gives one on the head valid at step 5. A run that ends in neither a proof nor the expected counterexample, times out after 150 s or leaves no log fails.
 
 Known weaknesses
 ----------------
@@ -55,4 +66,4 @@ Known weaknesses
 * The chained locks print how many set bits each slot held in both values, but do not fail when that falls, because the specification leaves slot allocation free. A change to the allocation could quietly cut their reach.
 * Snoops to another line of a locked set get RspI whether or not they overtake the lock, so only the bench's 40-cycle check that they wait catches an overtaking one.
 * With the leg stage, the slot locks run's case with a snoop behind a waiting head probably no longer puts its tracked snoop behind one, which is how the survivor above escaped it. It was left as it is.
-* The control draw's survivors 101 (a snoop queue's new-head flag with its input valid stuck at 1) and 106 (a parked-order entry's valid stuck at 1) have no directed test.
+* The proof for survivor 106 assumes that no slot is parked twice, and no run of the bench or proof breaks that assumption on purpose to show what would follow. A duplicated entry in the parked order is the one way the survivor could differ.

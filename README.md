@@ -69,17 +69,17 @@ Weaknesses, not counted by any check:
 
 * the regional gates' clock pins, on the shared stage's net, read 54.1 to 78.9 ps of clock slew at TT in a look outside the flow (OpenSTA with the TT libraries on the flow's extraction of `rampion_z2`), four of them (slice gates 0, 1, 4 and 5) over the 60 ps that sign-off holds registers to; `rampion_x`, with the root buffer driving them, read 50.2 to 58.1 ps. Sign-off's clock slew item counts the 5,701 registers and does not take these pins, and no SDC of the project limits clock slew. The fix is in the tree stage (the shared driver placed nearer the far gates, or its load split), which needs the top laid out again from the tree;
 * the top's setup margin at SS is 2.9 ps, on the one gate-enable path above, after two ECO passes; the first pass's reroute had cost that path 8.6 ps and the second 3.7 ps;
-* mutants: sign-off's mutant group passes (26 of 30, 18 of 20 in control logic), and the six survivors are those listed in doc/verification.rst, with the reason each changes nothing that the interface manual specifies; survivors 101 and 106 have no directed test.
+* mutants: sign-off's mutant group passes (26 of 30, 18 of 20 in control logic), and the six survivors are those listed in doc/verification.rst, with the reason each changes nothing that the interface manual specifies. `make formal` proves survivor 101 equivalent to the design with nothing assumed beyond reset, and survivor 106 only under the unproven assumption that no slot is parked twice.
 
 ## Building and testing
 
-The project needs the installed `signoff` command, which is its sign-off, and Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator and the OpenROAD flow's asap7 platform in `$FLOW_HOME` (default `/opt/orfs/flow`). `make model` also needs Rumur (Debian package `rumur`).
+The project needs the installed `signoff` command, which is its sign-off, and Yosys (with read_slang), OpenROAD, OpenSTA, KLayout, Verilator, SymbiYosys with Yices and Z3, and the OpenROAD flow's asap7 platform in `$FLOW_HOME` (default `/opt/orfs/flow`). `make model` also needs Rumur (Debian package `rumur`).
 
 The test command, which CI runs from a clean checkout:
 
     .ci/run
 
-It runs `make ci`: `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design` on the slice, line and branch coverage of the bench (`make coverage`, which fails under 90%), the slice's flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed slice and on the top's synthesized netlist, and `scripts/check_floorplan.py`, which holds the placed slice and the flow's settings to the floorplan targets.
+It runs `make ci`: `signoff run --only lock,design,bench,mutants` on the top and `--only lock,design` on the slice, line and branch coverage of the bench (`make coverage`, which fails under 90%), the survivor proofs (`make formal`), the slice's flow through placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed slice and on the top's synthesized netlist, and `scripts/check_floorplan.py`, which holds the placed slice and the flow's settings to the floorplan targets.
 
 | target | what it does |
 |---|---|
@@ -93,6 +93,7 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants` on the top and
 | `make flat-timing`, `make clock-table`, `make cell-share`, `make view-share` | flat timing of both netlists with each copy's parasitics, the clock table of the trunk and the nine regions, the SLVT share with the L's utilization, and the slice views' early derate against the routed slice (doc/checks.rst) |
 | `make scan-flush`, `make xprop`, `make sim-selftest` | the scan flush of every chain at 100 MHz and the four-state Icarus run on the final netlists (doc/gatesim.rst) |
 | `make checks-selftest` | the own timing and share scripts failing on bad inputs |
+| `make formal` | the proofs for mutant survivors 101 and 106, and a behaviour-changing mutant of each that must give a counterexample (doc/verification.rst) |
 | `make check-floorplan` | the floorplan script on both placed levels |
 
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS is signed off. The own scripts stand beside it for what it does not judge (flat timing, the clock table against the plan's targets, the scan flush), and none of them re-checks what it checks. `make signoff` stops at detailed routing while the router leaves violations. A pass may route for a fixed number of iterations (FLOW_DROUTE_ITERATIONS, with FLOW_ROUTE_DIRTY=1 to go on with violations), outside make. The slice's detailed route takes about an hour at 8 threads and the top's longer, so `make signoff` from an empty `build/` takes most of a session.
