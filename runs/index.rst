@@ -403,6 +403,30 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `top-closure`_
+   * - clean-slice
+     - slice
+     - b03ffb2 (``make -j2 signoff`` on a fresh clone, empty ``build/``)
+     - GDS, views, sign-off's whole run (not recorded, SIGNOFF PASS)
+     - 27,036
+     - +20.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,410
+     - `clean-build`_
+   * - clean-top
+     - top
+     - b03ffb2 (the same build)
+     - detailed route, extracted (same database as top-shared-stage's)
+     - 48,066
+     - -33.2 (extracted)
+     -
+     - -3.6 (extracted)
+     - 0
+     - 0
+     - 152,539
+     - `clean-build`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst
@@ -417,3 +441,4 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
 .. _top-power: top-power.rst
 .. _top-eco: top-eco.rst
 .. _top-closure: top-closure.rst
+.. _clean-build: clean-build.rst
