@@ -24,6 +24,7 @@ top tree                  844      same database
 top global route          4,295    same database
 top detailed route        6,041    same database, no violation after 32 rounds
 top extraction            62       same SPEF apart from its date line
+ECO pass 1, to its GRT    600      same database (``5_3_eco_grt.odb``), 72 cells added or resized, 214 nets to route
 ========================= ======== ========================================================
 
 The first ECO pass reads this extraction as it read ``rampion_z``'s (``reports/eco_in_summary.txt``)::
@@ -33,8 +34,10 @@ The first ECO pass reads this extraction as it read ``rampion_z``'s (``reports/e
     hold_wns_ff_ps -3.6
     slew_over_310_ss 4
 
+The first ECO pass's time up to its global route is read from file times, since the stage times itself only as a whole.
+
 The GDS was compared record by record with the date fields of the library and of its 183 structures left out, since the stream writer stamps each with the time of writing.
 
 Sign-off's whole run on the slice of this build (``signoff run signoff/rampion_slice.toml``, from ``make signoff-slice``, not recorded) says SIGNOFF PASS with 27 checks, as the recorded run on 07aa640 did. Its lock group, which compares the limits files with their locked copies, was not applicable in the clone, since no locked copies stand beside it.
 
-Not run yet: the rest of the top's stages (the two ECO passes, the final database and the GDS; the first ECO pass was running), sign-off's whole run on the top and the project's own scripts. The build stopped there when this record was written, and ``make signoff`` in the same clone goes on from the first stage whose output is missing.
+Not run yet: the rest of the top's stages (the first ECO pass's detailed route, which was running, the second pass, the final database and the GDS), sign-off's whole run on the top and the project's own scripts. The build stopped there when this record was written, and ``make signoff`` in the same clone goes on from the first stage whose output is missing.
