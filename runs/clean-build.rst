@@ -25,6 +25,7 @@ top global route          4,295    same database
 top detailed route        6,041    same database, no violation after 32 rounds
 top extraction            62       same SPEF apart from its date line
 ECO pass 1, to its GRT    600      same database (``5_3_eco_grt.odb``), 72 cells added or resized, 214 nets to route
+ECO pass 1, whole         3,702    same database, no violation after its reroute; SPEF the same apart from its date line
 ========================= ======== ========================================================
 
 The first ECO pass reads this extraction as it read ``rampion_z``'s (``reports/eco_in_summary.txt``)::
@@ -40,4 +41,4 @@ The GDS was compared record by record with the date fields of the library and of
 
 Sign-off's whole run on the slice of this build (``signoff run signoff/rampion_slice.toml``, from ``make signoff-slice``, not recorded) says SIGNOFF PASS with 27 checks, as the recorded run on 07aa640 did. Its lock group, which compares the limits files with their locked copies, was not applicable in the clone, since no locked copies stand beside it.
 
-Not run yet: the rest of the top's stages (the first ECO pass's detailed route, which was running, the second pass, the final database and the GDS), sign-off's whole run on the top and the project's own scripts. The build stopped there when this record was written, and ``make signoff`` in the same clone goes on from the first stage whose output is missing.
+Not run yet: the rest of the top's stages (the second ECO pass, which was running, the final database and the GDS), sign-off's whole run on the top and the project's own scripts. The build stopped there when this record was written, and ``make signoff`` in the same clone goes on from the first stage whose output is missing.
