@@ -66,12 +66,12 @@ The plan was reviewed before design work began by reviewers who had no part in i
      - The crossbar's valid reached the gate through an OR of six terms from 240 um away, with 47 to -34 ps of slack.
      - high
      - One enable register per gate beside it, fed by every term, with the crossbar's term taken from its next-valid and the slice's busy flag registered beside the gate first.
-     - the enable paths at global route in the functional mode, 166.1 ps of setup slack at SS and 299.9 ps of hold at FF (run top-clock); on the routed, extracted top of 090e434, sign-off's slack group in both modes at SS, TT and FF, whose only failure is one configuration endpoint outside the gates (run top-closure); on the routed top of 2dc9983, sign-off's whole run, whose slack group fails only at snoop_reserved, outside the gates (run top-closure); on the routed top of 3655fae, sign-off's whole run, whose slack group passes in both modes at SS, TT and FF, and flat timing, which passes in both modes at both corners; on ``rampion_z2`` (3635503 with the second ECO pass of a4e9c24), sign-off's whole run passes, its worst setup path at SS the enable register of slice gate 1 at +2.9 ps, and flat timing passes in both modes at both corners (run top-closure)
+     - the enable paths at global route in the functional mode, 166.1 ps of setup slack at SS and 299.9 ps of hold at FF (run top-clock); on the routed, extracted top of 090e434, sign-off's slack group in both modes at SS, TT and FF, whose only failure is one configuration endpoint outside the gates (run top-closure); on the routed top of 2dc9983, sign-off's whole run, whose slack group fails only at snoop_reserved, outside the gates (run top-closure); on the routed top of 3655fae, sign-off's whole run, whose slack group passes in both modes at SS, TT and FF, and flat timing, which passes in both modes at both corners; on ``rampion_z2`` (3635503 with the second ECO pass of a4e9c24), sign-off's whole run passes, its worst setup path at SS the enable register of slice gate 1 at +2.9 ps, and flat timing passes in both modes at both corners (run top-closure); the build from a clean checkout gives that layout byte for byte, and sign-off's whole run and flat timing pass on it (run clean-build)
    * - B2
      - A clock window of 485 to 585 ps allowed 100 ps of skew in a slice and 613 ps of derated arrival.
      - high
      - A window of 515 to 560 ps at SS without derate, 45 ps inside a slice and 30 ps of the mean at port registers; the clock table reports both with and without derate.
-     - in part: the trunk's arrivals at the tree stage, 520.7 to 556.4 ps at the hub and 530.6 to 555.7 ps at the slices' sinks, counting the slice's own 171 ps, and port registers within 26.2 ps of their mean after global route (run clock-chains); the slice's sinks within 22.8 ps on its extracted layout (sign-off's skew, run slice-full-route); the clock table on the routed top of 090e434 misses the window (474.9 to 568.4 ps, 54 ps inside each slice, run top-closure); with the trimmed trunk the tree stage put the hub at 530.6 to 542.1 ps, but the routed top of 2dc9983 reads 471.6 to 569.9 ps, 53 to 55 ps inside each slice, port registers 22.1 ps from their mean (clock table, run top-closure); with the ECO stage's clock trim on the routed parasitics, the routed top of 3655fae reads 487.0 to 557.3 ps, the slices' means 540.4 to 543.3 ps, 51.4 to 54.1 ps inside each slice, port registers 7.0 ps from their mean (clock table, run top-closure); with the shared path credited in the table's skew and insertion taken as the late arrival (the commit after d3b610a), the same layout reads 518.6 to 557.3 ps, 31.3 ps inside each slice (42.6 ps with derate) and port registers 7.0 ps from their mean, and misses only the derated skew over all core_clk sinks at SS, 111.5 ps against 100; the routed top of d3b610a reads 526.2 to 558.9 ps, 31.3 ps inside each slice, and misses only that skew, 104.4 ps at SS (100.0 ps at FF passes); with one delay stage shared by every core_clk sink (3635503) the routed top reads 528.0 to 555.6 ps, 31.3 ps inside each slice, port registers 7.7 ps from their mean, and a derated skew of 95.7 ps at SS and 97.1 ps at FF, every target of the table passing, on the flow's final extraction; after the ECO stage's second pass (a4e9c24, ``rampion_z2``) the table reads 528.0 to 555.6 ps, 31.3 ps inside each slice, port registers 7.6 ps from their mean and a derated skew of 95.7 ps at SS and 97.1 ps at FF, every target passing, and sign-off's whole run on that layout passes, its clocks group with port registers 8.0 ps from their mean at SS (run top-closure)
+     - the trunk's arrivals at the tree stage, 520.7 to 556.4 ps at the hub and 530.6 to 555.7 ps at the slices' sinks, counting the slice's own 171 ps, and port registers within 26.2 ps of their mean after global route (run clock-chains); the slice's sinks within 22.8 ps on its extracted layout (sign-off's skew, run slice-full-route); the clock table on the routed top of 090e434 misses the window (474.9 to 568.4 ps, 54 ps inside each slice, run top-closure); with the trimmed trunk the tree stage put the hub at 530.6 to 542.1 ps, but the routed top of 2dc9983 reads 471.6 to 569.9 ps, 53 to 55 ps inside each slice, port registers 22.1 ps from their mean (clock table, run top-closure); with the ECO stage's clock trim on the routed parasitics, the routed top of 3655fae reads 487.0 to 557.3 ps, the slices' means 540.4 to 543.3 ps, 51.4 to 54.1 ps inside each slice, port registers 7.0 ps from their mean (clock table, run top-closure); with the shared path credited in the table's skew and insertion taken as the late arrival (the commit after d3b610a), the same layout reads 518.6 to 557.3 ps, 31.3 ps inside each slice (42.6 ps with derate) and port registers 7.0 ps from their mean, and misses only the derated skew over all core_clk sinks at SS, 111.5 ps against 100; the routed top of d3b610a reads 526.2 to 558.9 ps, 31.3 ps inside each slice, and misses only that skew, 104.4 ps at SS (100.0 ps at FF passes); with one delay stage shared by every core_clk sink (3635503) the routed top reads 528.0 to 555.6 ps, 31.3 ps inside each slice, port registers 7.7 ps from their mean, and a derated skew of 95.7 ps at SS and 97.1 ps at FF, every target of the table passing, on the flow's final extraction; after the ECO stage's second pass (a4e9c24, ``rampion_z2``) the table reads 528.0 to 555.6 ps, 31.3 ps inside each slice, port registers 7.6 ps from their mean and a derated skew of 95.7 ps at SS and 97.1 ps at FF, every target passing, and sign-off's whole run on that layout passes, its clocks group with port registers 8.0 ps from their mean at SS (run top-closure); the build from a clean checkout gives that layout byte for byte, and the clock table and sign-off's whole run pass on it (run clean-build)
    * - B3
      - A response beat followed by four data beats gave at most 0.8 lines per four link_clk cycles.
      - medium
@@ -81,7 +81,7 @@ The plan was reviewed before design work began by reviewers who had no part in i
      - With both banks side by side, the second bank's 267 pins needed 73% of the M2 and M4 tracks above the first.
      - medium
      - One bank at each end of the slice, the left one mirrored, both pin edges facing the pipeline.
-     - slice floorplan and its global route: M2 42.6% and M4 29.2% of tracks used, no overflow (run slice-route); the slice routed without violations, and sign-off's routing, drc and lvs pass on it (run slice-full-route)
+     - slice floorplan and its global route: M2 42.6% and M4 29.2% of tracks used, no overflow (run slice-route); the slice routed without violations, and sign-off's routing, drc and lvs pass on it (run slice-full-route), and again on the slice of the build from a clean checkout, byte for byte the same (run clean-build)
    * - R1
      - Publishing the egress write pointer once per four-beat message changed two Gray bits in one edge, and the link side could read a count of seven.
      - high

@@ -417,12 +417,12 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - `clean-build`_
    * - clean-top
      - top
-     - b03ffb2 (the same build)
-     - detailed route, extracted (same database as top-shared-stage's)
-     - 48,066
-     - -33.2 (extracted)
-     -
-     - -3.6 (extracted)
+     - b03ffb2, then 941518b (the same build, resumed; no flow input changed)
+     - ECO, final, GDS, sign-off's whole run (not recorded, SIGNOFF PASS), own scripts (pass); the databases of top-second-eco byte for byte
+     - 200,522 with fill
+     - +2.9
+     - 0.0
+     - +5.1 (sign-off's)
      - 0
      - 0
      - 152,539
