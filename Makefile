@@ -7,6 +7,7 @@ include scripts/coverage.mk
 include scripts/sim.mk
 include scripts/checks.mk
 include formal/formal.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 CI_OUT := build/ci

@@ -140,22 +140,22 @@ This gives 11 cycles against the target of 14 for a snoop response, and 13 again
 Floorplan
 ---------
 
-The die is an L: a rectangle of 721.9 x 545.4 um with a notch cut from its upper right corner, where the host link controller sits. The long leg is the bottom strip, 120.0 um high, and the short leg the left strip, 151.3 um wide. The hub, which holds all top-level logic and its 13 macros, fills the 151.3 x 120.0 um corner square where the legs meet. Its upper right corner is the inside corner of the notch. The sizes follow from the slice's, which the first synthesis set at 131.3 x 95.0 um (see Slice floorplan), with trunk strips of 25 um in the long leg and 20 um in the short one, and 10 um channels. The architecture's figure of about 660 x 530 um assumed a slice 120 um wide and 15 um strips.
+The die is an L: a rectangle of 721.9 x 548.6 um with a notch cut from its upper right corner, where the host link controller sits. The long leg is the bottom strip, 123.0 um high, and the short leg the left strip, 151.3 um wide. The hub, which holds all top-level logic and its 13 macros, fills the 151.3 x 123.0 um corner square where the legs meet. Its upper right corner is the inside corner of the notch. The sizes follow from the slice's, which the first synthesis set at 131.3 x 95.0 um (see Slice floorplan), with trunk strips of 28 um in the long leg and 20 um in the short one, and 10 um channels. The architecture's figure of about 660 x 530 um assumed a slice 120 um wide and 15 um strips.
 
-The long leg's strip carries the buses of four slices, and they can only run along it on M2, M4 and M6. At 15 um, the first layout filled M4 and M6 there to their raw track count at global route, and most of the top's detailed-routing violations lay in that strip near the hub (run route-congestion). The strips were widened for that reason.
+The long leg's strip carries the buses of four slices, and they can only run along it on M2, M4 and M6. At 15 um, the first layout filled M4 and M6 there to their raw track count at global route, and most of the top's detailed-routing violations lay in that strip near the hub (run route-congestion). The strips were widened for that reason, and the long one again from 25 to 28 um for the layouts of run top-closure.
 
 ================== ======================================= ==========================
 item               place (lower left, um)                  size (um)
 ================== ======================================= ==========================
-hub                (0, 0)                                  151.3 x 120.0
+hub                (0, 0)                                  151.3 x 123.0
 S0, S1, S2, S3     x = 161.3, 302.6, 444.0, 585.3; y = 0.5 131.3 x 95.0 each, R0
-S4, S5, S6, S7     x = 0.3; y = 130.1, 234.9, 340.2, 445.0 131.3 x 95.0 each, R180
-long leg strip     y = 95.6 to 120.0, x = 151.3 to 721.9   trunk, branches, repeaters
-short leg strip    x = 131.6 to 151.3, y = 120.0 to 545.4  trunk, branches, repeaters
+S4, S5, S6, S7     x = 0.3; y = 132.8, 238.1, 342.9, 448.2 131.3 x 95.0 each, R180
+long leg strip     y = 95.5 to 123.0, x = 151.3 to 721.9   trunk, branches, repeaters
+short leg strip    x = 131.6 to 151.3, y = 123.0 to 548.6  trunk, branches, repeaters
 channels           10 um between neighbours                repeaters and clock buffers
 ================== ======================================= ==========================
 
-The L covers 721.9 x 120.0 + 151.3 x 425.4 = 151,020 um2. The eight slices take 99,850 um2 of it (66.1%). The top's utilization is measured over the L.
+The L covers 721.9 x 123.0 + 151.3 x 425.6 = 153,224 um2. The eight slices take 99,850 um2 of it (65.2%). The top's utilization is measured over the L.
 
 Slices in the long leg are placed R0, with their pins on the top edge facing the strip and nearer the hub. Slices in the short leg are placed R180, so that their pins are on the bottom edge and nearer the strip. Every slice's pins face both the hub and its trunk strip.
 
@@ -284,8 +284,8 @@ Budgets
 level      cells (estimate)            macros                                footprint
 ========== =========================== ===================================== ======================================
 slice      22,000                      2 of 256x128                          131.3 x 95.0 um (120 x 95 planned)
-top logic  14,000                      8 of 256x64, 5 of 64x64               hub of 151.3 x 120.0 um and the strips
-as placed  190,000                     29                                    an L inside 721.9 x 545.4 um
+top logic  14,000                      8 of 256x64, 5 of 64x64               hub of 151.3 x 123.0 um and the strips
+as placed  190,000                     29                                    an L inside 721.9 x 548.6 um
 ========== =========================== ===================================== ======================================
 
 REQ_DEPTH is set within 8 to 20 at the first synthesis to bring the slice nearest its estimate. Static IR drop is shared out as 1.0% inside a slice and 2.0% at the top, for 3% per rail in all, with 3 mW per 256x128, 2 mW per 256x64 and 1 mW per 64x64. SLVT cells are at most 28% of all cells. Placed timing at SS, with scan flops, clock gates, 5% OCV and the uncertainties in, is to come within 5% of the period (44 ps) before routing is started.

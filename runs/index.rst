@@ -427,6 +427,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `clean-build`_
+   * - handoff
+     - both
+     - the commit after 80ce50c, on the clean-build folder
+     - hand-off set (top views, constraints by mode), check and its runs on broken copies (pass)
+     - 200,522 with fill
+     - +2.9
+     - 0.0
+     - +5.1 (sign-off's)
+     - 0
+     - 0
+     - 152,539
+     - `handoff`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst
@@ -442,3 +454,4 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
 .. _top-eco: top-eco.rst
 .. _top-closure: top-closure.rst
 .. _clean-build: clean-build.rst
+.. _handoff: handoff.rst

@@ -10,6 +10,8 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 The design is signed off as the requirements count it: `make signoff`, run from a clean checkout with an empty `build/`, gives SIGNOFF PASS at both levels (slice 27 checks, top 30) and every one of the project's own scripts passes (runs/clean-build). That build rebuilt both levels byte for byte as the layouts that sign-off had passed stage by stage (slice 07aa640, top `rampion_z2`), apart from the dates that the GDS and SPEF writers stamp, and every figure of its top run equals the recorded run's. It ran as two invocations of make into one folder, since the first was stopped by the end of a session; the second went on at the first stage whose output was missing.
 
+`make handoff` then wrote the hand-off set of both levels from that build (GDS, abstracts, timing models at SS, TT and FF, netlists, extractions, the constraints of each mode and the clock table) and its check passed (runs/handoff). The integration notes are in `doc/integration.rst`.
+
 The slice's whole run (`signoff run signoff/rampion_slice.toml --record`, layout of 07aa640, repeated on the GDS streamed again from the same database) says SIGNOFF PASS with 27 checks, and the top's whole run (`signoff run signoff/rampion.toml --record -j 12`, build folder `rampion_z2`, the layout of 3635503 after the ECO stage's second pass of a4e9c24) says SIGNOFF PASS with 29 checks; both are recorded in `runs/signoff.csv`. What stays open is held against the requirements, not against sign-off: the cell estimates and the outline (below, each with its row in `signoff/pending` or its figure), and the weaknesses listed under Sign-off.
 
 The top's last layouts, each from the one before (runs/top-closure):
@@ -97,6 +99,8 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants` on the top and
 | `make checks-selftest` | the own timing and share scripts failing on bad inputs |
 | `make formal` | the proofs for mutant survivors 101 and 106, and a behaviour-changing mutant of each that must give a counterexample (doc/verification.rst) |
 | `make check-floorplan` | the floorplan script on both placed levels |
+| `make top-views` | the routed top's abstract and its timing model at each corner, each corner in a session of its own |
+| `make handoff`, `make handoff-selftest` | the hand-off set in `build/handoff/` (both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of each mode written by OpenSTA, and the clock table, with a manifest), checked for ports that agree between netlist, abstract and models; and that check failing on broken copies (doc/integration.rst) |
 
 The sign-off command is the project's sign-off, and only its SIGNOFF PASS is signed off. The own scripts stand beside it for what it does not judge (flat timing, the clock table against the plan's targets, the scan flush), and none of them re-checks what it checks. `make signoff` stops at detailed routing while the router leaves violations. A pass may route for a fixed number of iterations (FLOW_DROUTE_ITERATIONS, with FLOW_ROUTE_DIRTY=1 to go on with violations), outside make. The slice's detailed route takes about an hour at 8 threads and the top's longer, so `make signoff` from an empty `build/` takes most of a session.
 
