@@ -1,7 +1,7 @@
 Rampion-SRA checks across the levels
 ====================================
 
-The sign-off command times each level on its own, with the slice as a Liberty view at the top, and it measures neither the clock tree across the levels nor the SLVT share of the whole design. Three scripts of the project cover those targets of the plan (Clocks, Floorplan and Budgets), and a fourth holds the top's derate of the slice's timing views to the routed slice. Each reads the routed results of both levels, writes its figures to ``build/checks/``, and exits with a non-zero status when a target is missed or when an input cannot be read or is incomplete. Every figure is printed even when the check fails.
+The sign-off command times each level on its own, with the slice as a Liberty view at the top, and it measures neither the clock tree across the levels nor the SLVT share of the whole design. Three scripts of the project cover those targets of the plan (Clocks, Floorplan and Budgets), and a fourth holds the top's derate of the slice's timing views to the routed slice. A fifth checks the hand-off set (Hand-off check, below). Each reads the routed results of both levels, writes its figures to ``build/checks/``, and exits with a non-zero status when a target is missed or when an input cannot be read or is incomplete. Every figure is printed even when the check fails.
 
 ====================== ================================= ============================
 make target            script                            output in ``build/checks/``
@@ -108,26 +108,25 @@ cell_share_slvt        a DEF of one SLVT and one RVT inverter, as both levels   
 view_share_high        the routed slice at FF with an early derate of 0.99      ``exceeds the lowest early share``
 ====================== ======================================================== ======================================
 
+Hand-off check
+--------------
+
+``check_handoff.py`` reads the hand-off set that ``make handoff`` writes into ``build/handoff/`` (doc/integration.rst) and fails when a file is missing or empty or when the set disagrees with itself. For each level it compares the ports of the netlist's module with the abstract's signal pins and with the pins of each corner's timing model, names and directions both, leaving out the supplies that the abstract marks USE POWER or GROUND. Each model must hold setup and hold checks and arcs to outputs. The GDS must hold the level's structure (the top's also the slice's), the SPEF must name the level, and each mode's constraints must create a clock on every clock port, set input and output delays, and name no library cell by one corner's library. Every obstruction in the top's abstract must lie inside the die outline, read from the top's final DEF, which is judged at each obstruction's corners and the middles of its edges. It writes ``MANIFEST.txt`` with the sha256 and size of every file. ``make handoff-selftest`` runs it on the set as written and then on copies held in memory with the top's ``scan_en`` pin taken out of its abstract, the slice's ``snp_valid`` turned into an output in the FF model, the TT model of the top missing, the slice's SPEF replaced by the top's, and an obstruction of the top's abstract widened to the outline's bounding box. It passes only when the first passes and each copy is refused. The check does not compare the models' arc values with flat timing.
+
 Present figures
 ---------------
 
-On the first pass's final databases (``build/rampion/final.odb`` of the RTL before the freeze and the slice's routed database), the cell share passes: slice 12.6%, top 8.2% and the whole design 12.1% SLVT, and the top uses 78.8% of the L's 141,147 um2. Flat timing and the clock table have not run on that pass.
+On the build from a clean checkout (run clean-build), whose layouts are those of 07aa640 for the slice and ``rampion_z2`` for the top byte for byte, every check passes, each with its run on a bad input:
 
-The figures below come from earlier databases, and none of them is a sign-off result. The scripts were run on stand-ins written from the latest databases with ``write_verilog`` and ``estimate_parasitics -placement -spef_file`` (the flow's layer and wire resistance and capacitance, no extraction), into ``build/checks/placed/``, and the scripts were given them through their ``CHECKS_`` variables. The top's stand-in is its placed database, which has no clock tree, and the slice's is its database after clock tree synthesis. The top's clocks therefore reach their sinks through unbuffered nets, and its arrivals and slack show the placement only.
-
-=============== ============================================== ============================================
-check           inputs                                         result
-=============== ============================================== ============================================
-cell share      top placed (``4_place.odb``), slice after      slice 12.6%, top 8.0%, whole 12.1% SLVT
-                clock tree synthesis (``5_cts.odb``)           (pass), top utilization 78.5%
-clock table SS  the same top and slice, written as netlists    fails, core_clk arrives at 3,176 to
-                with estimated SPEF                            6,974 ps without derate
-clock table FF  the same                                       fails, latest core_clk arrival 4,784.2 ps
-                                                               with derate
-flat timing SS  the same stand-ins, func mode                  fails, setup -4,801.4 ps, hold -3,716.2 ps
-flat timing FF  the same stand-ins, func mode                  fails, setup -3,564.0 ps, hold -3,444.2 ps
-=============== ============================================== ============================================
-
-Of the SS crossings, the worst setup slack was -3,849.2 ps into a slice and -3,165.0 ps out of one, and the worst hold slack -2,064.9 and -2,224.8 ps. At FF they were -3,057.1 and -1,010.9 ps for setup and -711.4 and -2,147.0 ps for hold. Both sessions then stopped at its report, because it kept path ends across searches. The script was corrected and its analysis steps checked on a small two-level netlist, but the corrected script has not been run on the full stand-ins.
-
-The shift mode was not run on the stand-ins, for lack of time. Every stand-in session also fails on 35 drivers that are annotated only in part: four scan outputs of each slice copy and the top's ``scan_out[32]`` to ``scan_out[34]``. In each database the tied buffer that drove the port before stitching is still placed, and its output net carries the port's name, while the port itself is on the chain's net. ``write_verilog`` then gives the port two drivers, and the SPEF names the nets differently from the netlist.
+=============== ==================================================================================
+check           result
+=============== ==================================================================================
+flat timing     func: setup +2.9 ps at SS, hold +14.4 ps at SS and +5.1 ps at FF; shift passes at
+                SS and FF, hold +15.3 and +5.1 ps
+clock table     core_clk 528.0 to 555.6 ps late at SS without derate, 31.3 ps inside each slice,
+                port registers 7.6 ps from their mean, derated skew over all core_clk sinks 95.7 ps
+                at SS and 97.1 ps at FF, link_clk at most 163.3 ps
+SLVT share      slice 12.7%, top 9.0%, whole design 12.1%; the top uses 73.2% of the L's 153,224 um2
+view share      lowest early share 0.8241 at SS and 0.8558 at FF, over the views' derate of 0.82
+hand-off        20 files, pass, and each of the five broken copies refused (run handoff)
+=============== ==================================================================================
