@@ -104,7 +104,7 @@ scan_in, scan_out [33]                       link_clk   4000 in shift, false in 
 scan_in, scan_out [34]                       apb_clk    4000 in shift, false in func 0
 ============================================ ========== ============================ =================
 
-The other ports keep the same budgets in both modes. The delays are set with the sign-off command's at_mean_arrival helper, so they count from the mean clock arrival at the block's port registers and not from the clock pin. For the chip, the budget is the time between the clock edge at those registers (536.6 ps after the core_clk pin at SS) and the data at the pin, so any skew between the neighbour's registers and the block's port registers comes out of the neighbour's share. Because every minimum delay is 0, data from the neighbour must not change before that same edge. Every input, clocks included, is assumed driven by a BUFx4_ASAP7_75t_R, and every output drives 10 fF. A weaker driver or a larger load needs the block timed again with the chip's own values.
+The other ports keep the same budgets in both modes. The delays are set with the sign-off command's at_mean_arrival procedure, so they count from the mean clock arrival at the block's port registers and not from the clock pin. For the chip, the budget is the time between the clock edge at those registers (536.6 ps after the core_clk pin at SS) and the data at the pin, so any skew between the neighbour's registers and the block's port registers comes out of the neighbour's share. Because every minimum delay is 0, data from the neighbour must not change before that same edge. Every input, clocks included, is assumed driven by a BUFx4_ASAP7_75t_R, and every output drives 10 fF. A weaker driver or a larger load needs the block timed again with the chip's own values.
 
 Test
 ----
