@@ -162,7 +162,7 @@ Lines in the buffer
 
 The line of slot n lives at row n of the eight buffer banks. Beat 0 of lwb holds bytes 0 to 31 of the line and beat 1 bytes 32 to 63. A forward or a drain reads the whole line in one cycle. A buffer read wins over an lwb write, which then waits with lwb_ready low.
 
-A slice drains its oldest PARKED line to the host as a writeback whenever fewer than ``cfg_free_min`` of its 32 slots are free or in DRAIN, so that Writebacks and device snoops always find a slot in the end. Slots in DRAIN count here because they will be free without further work, so one line over the threshold drains one line. The condition is checked in every cycle, so raising FREE_MIN starts drains without any new request.
+A slice drains its oldest PARKED line (the line that became PARKED first) to the host as a writeback whenever fewer than ``cfg_free_min`` of its 32 slots are free or in DRAIN, so that Writebacks and device snoops always find a slot in the end. Slots in DRAIN count here because they will be free without further work, so one line over the threshold drains one line. The condition is checked in every cycle, so raising FREE_MIN starts drains without any new request.
 
 Responses
 ---------
@@ -215,29 +215,32 @@ Snoops to one slice are handled in the order in which they arrived, and so are l
 
 A snoop is held until every local request to its line that lreq took before the snoop was read from the ingress FIFO has taken effect. A local request and a snoop that reach a slice in the same cycle count the local request as earlier. The hold is decided when the snoop reaches the head of its queue, over the local requests then queued, so a stream of later local requests cannot hold it for ever.
 
-============================================== =================================================================
-case                                           outcome
-============================================== =================================================================
-snoop and an earlier local request, one line   the local request takes effect first
-snoop and a later local request, one line      order is free, so the request may find the snoop's result or the snoop the request's
-snoop and a Writeback in FILL on its set       the snoop waits, then finds the PARKED slot and is forwarded
-Evict posted while SnpInv is outstanding       the invalidate is answered clean and gives RspI; the Evict finds I and is dropped
-Writeback posted while SnpData is outstanding  the downgrade is answered with data (RspSFwd); the Writeback finds S and sets I
-Writeback posted while SnpInv is outstanding   the invalidate is answered with data (RspIFwd); the Writeback finds I and is dropped
-Fill or Upgrade posted for an outstanding line the request waits on the set's lock and then finds the snoop's result
-two Writebacks in one slice, any cycles        they take different slots
-two requests to one bank in adjacent cycles    both take effect in order; a stream to one bank whose rows change runs at one request every two cycles
-messages of different slices on hrsp           their order is free
-messages of one slice on hrsp                  in the order the slice produced them
-APB access to a register of a domain in reset  apb_pready stays low until that domain has left reset
-============================================== =================================================================
+Snoops leave the ingress FIFO in arrival order, so a snoop that waits for room in its slice's queue holds every later snoop, whatever its slice. A slice issues a snoop that finds no PARKED line only while one of its two device snoop credits is free, so while lsnp_ready is low such snoops wait even when they need no device snoop.
+
+==================================================== ======================================================================================================
+case                                                 outcome
+==================================================== ======================================================================================================
+snoop and an earlier local request, one line         the local request takes effect first
+snoop and a later local request, one line            order is free, so the request may find the snoop's result or the snoop the request's
+snoop and a local request to another line of its set order is free
+snoop and a Writeback in FILL on its set             the snoop waits, then finds the PARKED slot and is forwarded
+Evict posted while SnpInv is outstanding             the invalidate is answered clean and gives RspI; the Evict finds I and is dropped
+Writeback posted while SnpData is outstanding        the downgrade is answered with data (RspSFwd); the Writeback finds S and sets I
+Writeback posted while SnpInv is outstanding         the invalidate is answered with data (RspIFwd); the Writeback finds I and is dropped
+Fill or Upgrade posted for an outstanding line       the request waits on the set's lock and then finds the snoop's result
+two Writebacks in one slice, any cycles              they take different slots
+two requests to one bank in adjacent cycles          both take effect in order; a stream to one bank whose rows change runs at one request every two cycles
+messages of different slices on hrsp                 their order is free
+messages of one slice on hrsp                        in the order the slice produced them
+APB access to a register of a domain in reset        apb_pready stays low until that domain has left reset
+==================================================== ======================================================================================================
 
 Throughput and latency
 ----------------------
 
-With snoops and local requests spread over slices and banks, the engine takes one snoop per link_clk cycle and one local request per core_clk cycle, and sends one forwarded line every four link_clk cycles. One slice takes one request per cycle while consecutive requests use different banks.
+With snoops and local requests spread over slices and banks, the engine takes one snoop per link_clk cycle and one local request per core_clk cycle, and sends one forwarded line every four link_clk cycles. One slice takes one local request per cycle while consecutive requests use different banks, and at most two snoops in eight core_clk cycles (its two response credits).
 
-Latency is counted in core_clk edges from the edge at which the ingress register file samples its read enable (edge 0) to the edge at which the egress register file samples a write. Without contention, a response without data is written at edge 11 and the first beat of a forward at edge 13, with the following beats at edges 14 to 16. The targets are 14 and 18. A device snoop adds the device cache's round trip, which the engine does not bound: a clean acknowledgment's response is written 9 edges after the edge at which lwb takes the answer, and a data answer's forward writes its first beat 11 edges after the edge at which lwb takes beat 1.
+Latency is counted in core_clk edges from the edge at which the ingress register file samples its read enable (edge 0) to the edge at which the egress register file samples a write. Without contention, a response without data is written at edge 11 and the first beat of a forward at edge 13, with the following beats at edges 14 to 16. The targets are 14 and 18. A device snoop adds the device cache's round trip, which the engine does not bound: a clean acknowledgment's response is written 9 edges after the edge at which lwb takes the answer, and a data answer's forward writes its first beat 11 edges after the edge at which lwb takes beat 1, and the following beats at the next three edges.
 
 The two clock crossings are fixed as follows, so that the latency can be measured from the ports.
 
@@ -249,24 +252,24 @@ Registers
 
 All registers are 32 bits and are read and written with APB3. Unused bits read 0. An access to an address not listed gives apb_pslverr high and prdata 0. A write to a read-only register is ignored and completes without an error. Registers of the core domain are reached through a handshake into core_clk, so their accesses take several cycles and stall while the core domain is in reset.
 
-======= =========== ====== ====== ======= ==================================================================
-address name        domain access reset   fields
-======= =========== ====== ====== ======= ==================================================================
+======= =========== ====== ====== ========== ==================================================================
+address name        domain access reset      fields
+======= =========== ====== ====== ========== ==================================================================
 0x000   ID          apb    RO     0x52530001 identification
-0x004   CTRL        apb    RW     0       bit 0 GATE_OPEN: holds every regional gate open
-0x008   FREE_MIN    apb    RW     4       bits 5:0: drain when fewer slots than this are free (0 acts as 1)
-0x00C   AGE_MAX     apb    RW     16      bits 7:0: cycles a passed-over local head waits (0 acts as 1)
-0x010   DROP_COUNT  core   RO     0       dropped local requests, all slices, wraps at 2^32
-0x014   STATUS      core   RO     0       bit 0 READY: every slice has finished clearing its banks
-0x018   RSVD_COUNT  core   RO     0       host snoops taken with a reserved bit set, wraps at 2^32
-======= =========== ====== ====== ======= ==================================================================
+0x004   CTRL        apb    RW     0          bit 0 GATE_OPEN: holds every regional gate open
+0x008   FREE_MIN    apb    RW     4          bits 5:0: drain when fewer slots than this are free (0 acts as 1)
+0x00C   AGE_MAX     apb    RW     16         bits 7:0: cycles a passed-over local head waits (0 acts as 1)
+0x010   DROP_COUNT  core   RO     0          dropped local requests, all slices, wraps at 2^32
+0x014   STATUS      core   RO     0          bit 0 READY: every slice has finished clearing its banks
+0x018   RSVD_COUNT  core   RO     0          host snoops taken with a reserved bit set, wraps at 2^32
+======= =========== ====== ====== ========== ==================================================================
 
 CTRL, FREE_MIN and AGE_MAX live in the apb domain and keep their values over a core or a link reset. The core domain holds copies of them, which follow a write within 16 core_clk cycles of the write's completion and are reloaded within 16 core_clk cycles after a core reset ends.
 
 Resets
 ------
 
-Each reset is asserted asynchronously and synchronized in its own domain. A port is quiet while the logic behind it is in reset, from at most 8 core_clk edges after rst_core_n falls (12 after rst_link_n falls), 4 link_clk edges after rst_link_n falls and 4 apb_clk edges after rst_apb_n falls, until the logic has left reset: hsnp_credit and hrsp_valid low during a link reset, lreq_ready, lwb_ready and lsnp_valid low during a core or link reset, and apb_pready low during an APB reset or for a core register during a core reset. A read of a core register whose value the core domain had already returned when rst_core_n fell may still complete, with that value, up to two apb_clk edges later.
+Each reset is asserted asynchronously and synchronized in its own domain. A port is quiet while the logic behind it is in reset, from at most 8 core_clk edges after rst_core_n falls (12 after rst_link_n falls), 4 link_clk edges after rst_link_n falls and 4 apb_clk edges after rst_apb_n falls, until the logic has left reset: hsnp_credit and hrsp_valid low during a link reset, lreq_ready, lwb_ready and lsnp_valid low during a core or link reset, and apb_pready low during an APB reset or for a core register during a core reset. A read of a core register that is in progress when rst_core_n or rst_link_n falls may still complete, with the value from before the reset, up to four apb_clk edges after the fall.
 
 =========== =========== ====================================================================================
 reset       minimum     effect
@@ -284,4 +287,4 @@ rst_apb_n   4 apb_clk   returns the apb registers to their reset values; the cor
             cycles
 =========== =========== ====================================================================================
 
-A core or link reset discards every line state and every parked dirty line. The device cache must be reset together with rst_core_n, and the host must treat a link reset as the loss of every line that it granted to the device, since the snoops in flight and the IDs that they carry are void once the link restarts. A snoop that the engine has read from the ingress FIFO and not answered when rst_core_n falls gets no response, so the host must recover it by its snoop time-out, which must be longer than the bank clear. Snoops still in the ingress FIFO are answered after the banks are cleared. A writeback whose first beat is on hrsp at a core reset is completed, and the host must take it before it answers a fetch of that line. If the host holds hrsp_ready low under that message, the egress sends nothing new until the host has taken it, whatever the reset's length. The chip's reset control must tell the host of a core reset, which the host treats as the loss of every line that it granted to the device, as for a link reset.
+A core or link reset discards every line state and every parked dirty line. The device cache must be reset together with rst_core_n and with rst_link_n, and the host must treat a link reset as the loss of every line that it granted to the device, since the snoops in flight and the IDs that they carry are void once the link restarts. A snoop that the engine has read from the ingress FIFO up to the fourth core_clk edge after rst_core_n falls, and has not answered, gets no response, so the host must recover it by its snoop time-out, which must be longer than the bank clear. Snoops read later are answered after the banks are cleared. A writeback whose first beat is on hrsp at a core reset is completed, and the host must take it before it answers a fetch of that line. If the host holds hrsp_ready low under that message, the egress sends nothing new until the host has taken it, whatever the reset's length. The chip's reset control must tell the host of a core reset, which the host treats as the loss of every line that it granted to the device, as for a link reset.
