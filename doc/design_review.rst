@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan carries its fix. A second reading of the plan and the requirements gave the cases R1 to R6, which nothing had run. The protocol models found M1 to M5. The top's layout runs found T1 and T2, whose fixes changed the plan after the RTL freeze, and the reviews of T1's fix and of the crossbar's leg stage (C2's fix), each given only the requirements and the changed plan, found C1 to C5. The last column names the test or run that covers the finding, and says where that is not yet in place.
+The plan was reviewed before design work began by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan carries its fix. A second reading of the plan and the requirements gave the cases R1 to R6, which nothing had run. The protocol models found M1 to M5. The top's layout runs found T1 and T2, whose fixes changed the plan after the RTL freeze, and the reviews of T1's fix and of the crossbar's leg stage (C2's fix), each given only the requirements and the changed plan, found C1 to C5. A directed case after sign-off found H1, in which the crossbar's ordering hold stopped every snoop, and the review of its fix, given only the requirements, the changed plan and the interface manual, found H2 to H8. The last column names the test or run that covers the finding, and says where that is not yet in place.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The plan was reviewed before design work began by reviewers who had no part in i
    * - M1
      - The protocol model found a snoop that overtook a Fill waiting in the crossbar for a queue credit, outside the snoop's wait mask.
      - high
-     - The crossbar holds a snoop for a slice while its local path holds a request for that slice (R2's fix).
+     - The crossbar holds a snoop while its local request buffer holds a stuck request to the snoop's line, and keeps lreq_ready low while the snoop waits (R2's fix).
      - message model; bench run review_cases
    * - M2
      - A device cache that dropped a line after answering a downgrade clean left the way in S, and its next Fill into that way was dropped.
@@ -173,3 +173,43 @@ The plan was reviewed before design work began by reviewers who had no part in i
      - low
      - The floorplan fixes all 104 registers of each leg stage, valids and data, halfway between the hub's centre and the leg's far slice, in the strip beyond the clock lanes. It has run only to the floorplan stage so far.
      - flat timing on a routed top with the stage; open
+   * - H1
+     - A stream of local requests to one set of slice 2 kept that slice's local queue full and one request waiting in the crossbar, and SnpData A to slice 2, with every later snoop to any slice, went unanswered for as long as the stream lasted (3,000 core cycles). A local head waiting on a locked set did the same until the device cache answered the pull.
+     - high
+     - The crossbar holds a snoop only while its local request buffer holds a request to the snoop's own line that cannot move, and keeps lreq_ready low while the snoop waits.
+     - bench run crossings, its snoop hold cases (fail on the crossbar before the fix); message model
+   * - H2
+     - A request to the snoop's line that lreq takes after the snoop's read but before its wait begins, or in the wait's first cycle, also holds it, and with the slice's local queue stopped on a lock the wait lasts until the device cache answers.
+     - medium
+     - None. The order of a snoop and a later request to its line is free, and the wait covers at most the buffer's two entries and ends with the lock. The interface manual states both.
+     - bench run crossings, its snoop hold streams aimed at the snoop's line
+   * - H3
+     - The interface manual said that a waiting snoop is at the head of the ingress FIFO, although it has been read, so whether a core reset drops it was unclear.
+     - medium
+     - The manual says that a snoop that has been read waits ahead of its slice's queue, so the rule for snoops read before a core reset applies.
+     - interface manual only
+   * - H4
+     - Whether a local request counts as earlier or later than a snoop is decided at the snoop's ingress read, which the ports do not show when snoops wait for credits, so a testbench cannot always tell which outcome to expect.
+     - medium
+     - None in this change. The boundary is not tied to a port event, and the bench accepts either outcome where it cannot tell.
+     - open
+   * - H5
+     - A device cache that holds lsnp_ready low while its own local request waits deadlocks with a snoop held on that request's line (and did with a full buffer before the fix).
+     - medium
+     - The interface manual requires the device cache to take, as well as answer, device snoops without waiting for its local requests to be taken.
+     - bench device cache model
+   * - H6
+     - A request to the snoop's line that waits behind a request to a slice whose local head waits on a lock holds the snoop, and every later snoop, until that lock is released.
+     - low
+     - None, since the buffer passes requests in order. The interface manual states it.
+     - interface manual only
+   * - H7
+     - The plan's wording of the snoop's wait mask left out a local request queued in the cycle in which the snoop became head.
+     - low
+     - The plan includes it, as the slice's order logic and the interface manual already did.
+     - bench run crossings (a snoop 0 to 5 link_clk cycles after a local request to its line; which gap meets the same-cycle arrival is not recorded)
+   * - H8
+     - The interface manual's wording of lreq_ready during a wait was off by one cycle and gave no bound that the ports show.
+     - low
+     - The manual bounds the wait by the buffer's two entries and gives lreq_ready's timing for information.
+     - bench run crossings, its snoop hold cases (bounds on the snoop's wait and on lreq's pause)

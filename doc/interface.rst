@@ -153,7 +153,7 @@ downgrade  SnpData found the line in E                  two data beats, or one c
 release    a slot that held data has been freed         none
 ========== ============================================ ===============================================
 
-The device cache must answer pull, invalidate and downgrade without waiting for its own local requests to be taken, and must never answer a release. Its answer carries lwb_id equal to the device snoop's lsnp_id. A data answer is beat 0 and then beat 1 of the line, with lwb_dirty high. Beats of different slots may be interleaved. A clean acknowledgment is one beat with lwb_dirty low and lwb_beat 0, whose data is ignored. After invalidate the device cache holds the line in I. After downgrade it holds the line in S, unless it had already posted a Writeback for the line (see Order and crossings). The device cache never drops a line that it holds without posting Evict or Writeback for it, because a Fill expects its way to be I in the engine's copy. A pull answered by a clean acknowledgment frees its slot, and nothing goes to the host.
+The device cache must take and answer pull, invalidate and downgrade without waiting for its own local requests to be taken, and must never answer a release. Its answer carries lwb_id equal to the device snoop's lsnp_id. A data answer is beat 0 and then beat 1 of the line, with lwb_dirty high. Beats of different slots may be interleaved. A clean acknowledgment is one beat with lwb_dirty low and lwb_beat 0, whose data is ignored. After invalidate the device cache holds the line in I. After downgrade it holds the line in S, unless it had already posted a Writeback for the line (see Order and crossings). The device cache never drops a line that it holds without posting Evict or Writeback for it, because a Fill expects its way to be I in the engine's copy. A pull answered by a clean acknowledgment frees its slot, and nothing goes to the host.
 
 A release tells the device cache that the buffer no longer holds the line of that slot. It is sent when the last beat of the message that carried the slot's data has been taken on hrsp, so a line drained to the host is released only once the host has its writeback.
 
@@ -211,11 +211,11 @@ A snoop that sends a device snoop holds a slot in DSNP until the answer. A clean
 Order and crossings
 -------------------
 
-Snoops to one slice are handled in the order in which they arrived, and so are local requests to one slice. A request to a locked set waits at the head of its queue. A waiting snoop does not stop local requests or internal work, and a waiting local request does not stop snoops.
+Snoops to one slice are handled in the order in which they arrived, and so are local requests to one slice. A request to a locked set waits at the head of its queue. A snoop waiting in its slice does not stop local requests or internal work, and a waiting local request does not stop snoops.
 
-A snoop is held until every local request to its line that lreq took before the snoop was read from the ingress FIFO has taken effect. A local request and a snoop that reach a slice in the same cycle count the local request as earlier. The hold is decided when the snoop reaches the head of its queue, over the local requests then queued, so a stream of later local requests cannot hold it for ever.
+A snoop is held until every local request to its line that lreq took before the snoop was read from the ingress FIFO has taken effect. A local request and a snoop that reach a slice in the same cycle count the local request as earlier. The hold is decided when the snoop reaches the head of its queue, over the local requests then queued, so a stream of later local requests cannot hold it for ever. Before it reaches its slice's queue, a snoop that has been read waits while the engine's two-entry local request buffer holds a request to its line that cannot move on to the slice in that cycle, whether lreq took that request before or after the snoop. lreq_ready is low from the cycle after such a wait begins to the cycle after it ends, so the wait covers at most the buffer's two entries. Local requests to other lines never hold a snoop, but the buffer passes requests in order, so a request to the snoop's line can wait behind one to another slice.
 
-Snoops leave the ingress FIFO in arrival order, so a snoop that waits for room in its slice's queue holds every later snoop, whatever its slice. A slice issues a snoop that finds no PARKED line only while one of its two device snoop credits is free, so while lsnp_ready is low such snoops wait even when they need no device snoop.
+Snoops leave the ingress FIFO in arrival order, so a snoop that waits for room in its slice's queue, or for a local request to its line, holds every later snoop, whatever its slice. A slice issues a snoop that finds no PARKED line only while one of its two device snoop credits is free, so while lsnp_ready is low such snoops wait even when they need no device snoop.
 
 ==================================================== ======================================================================================================
 case                                                 outcome

@@ -6,7 +6,7 @@ The snoop protocol of Rampion-SRA is checked by two Murphi models, run by the ex
 Message model
 -------------
 
-The model holds one set of one slice, so every request meets every other on the set's lock. The host sends SnpData and SnpInv and takes hrsp messages in order. The device cache fetches lines from the host, posting FillS, FillE or Upgrade on lreq in the same step as the grant, writes its E lines, posts Evict and Writeback, and answers lsnp pull, invalidate and downgrade at once, from its own state. It never answers a release, and it matches a release to its written-back line by lsnp_addr and lsnp_id together. Local requests pass a one-entry crossbar register, which holds a request that lreq has taken while the local queue is full, and enter the queue as soon as it has room. Snoops are read from a two-entry ingress FIFO into the snoop queue. The slice issues, from the head of either queue or as internal work, any request that the lock, the wait mask and its free slot allow, in any order. A drain may start in any state in which fewer than FREE_MIN slots are free or in DRAIN, and FREE_MIN can be written between any two steps. Any state of the set that the interface manual does not list for a message is an error, and so is a local request dropped in a case that the manual does not list as a crossing.
+The model holds one set of one slice, so every request meets every other on the set's lock. The host sends SnpData and SnpInv and takes hrsp messages in order. The device cache fetches lines from the host, posting FillS, FillE or Upgrade on lreq in the same step as the grant, writes its E lines, posts Evict and Writeback, and answers lsnp pull, invalidate and downgrade at once, from its own state. It never answers a release, and it matches a release to its written-back line by lsnp_addr and lsnp_id together. Local requests pass a one-entry crossbar register, which holds a request that lreq has taken while the local queue is full, and enter the queue as soon as it has room. Snoops are read from a two-entry ingress FIFO into the snoop queue. The snoop at the head of the ingress FIFO is not read while the crossbar register holds a request to its own line, and lreq takes no request while it waits. A request to another line never holds it. The slice issues, from the head of either queue or as internal work, any request that the lock, the wait mask and its free slot allow, in any order. A drain may start in any state in which fewer than FREE_MIN slots are free or in DRAIN, and FREE_MIN can be written between any two steps. Any state of the set that the interface manual does not list for a message is an error, and so is a local request dropped in a case that the manual does not list as a crossing.
 
 One reset can happen in a run, at any step. A link reset clears every agent, empties both FIFOs and makes the host drop its snoops and its view of every line. A core reset clears the slice, the crossbar, the device-snoop path and the device cache, and leaves the ingress FIFO as it is. Lines, ways and slots are scalarsets, so Rumur merges states that differ only by a renaming of them.
 
@@ -64,11 +64,11 @@ Results
 =========== ========== ============ ======== =======
 model       states     rules fired  time     result
 =========== ========== ============ ======== =======
-messages    3,421,116  17,949,006   180 s    pass
-pipeline    8,651,758  42,623,252   252 s    pass
+messages    3,422,628  18,450,342   157 s    pass
+pipeline    8,651,758  42,623,252   172 s    pass
 =========== ========== ============ ======== =======
 
-The figures are from one ``make model`` run of the models as committed, with verifiers built by ``cc -O2 -mcx16`` and run on two threads. About 90 s of the message model's time is spent on the liveness proof, after the states have been explored. The pipeline model is close to the five-minute limit, so a run on a loaded machine can fail by time-out.
+The figures are from one run of ``make model`` on this checkout, with verifiers built by ``cc -O2 -mcx16`` and run on two threads. The message model explores its states in about 78 s and spends the rest on the liveness proof. The pipeline model uses more than half of the five-minute limit, so a run on a loaded machine can fail by time-out. The message model was also run with ``CROSSBAR_ORDER`` false, and it failed on the order check within 1,400 states in every run. A verifier built for one thread gives the five-step trace under Findings. The two-thread verifier explores in no fixed order, and it reported a seven-step trace in one of five runs and five steps in the others.
 
 Findings
 --------
@@ -78,8 +78,9 @@ Five counterexamples were found. Each has a directed case in ``tests/cases/`` an
 ============================ ======== ============================================== ==================================
 finding                      severity behaviour the committed model assumes          case
 ============================ ======== ============================================== ==================================
-snoop overtakes a Fill held  high     ingress read waits behind the crossbar's       ``model_crossbar_hold.txt``
-in the crossbar                       local request (stated in the plan)
+snoop overtakes a Fill held  high     ingress read waits while the crossbar holds a  ``model_crossbar_hold.txt``
+in the crossbar                       request to the snoop's own line, and lreq is
+                                      closed meanwhile (stated in the plan)
 way dropped on a downgrade   high     line stays S until Evict                       ``model_downgrade_drop.txt``
 later local request first    medium   order declared free                            ``model_later_local.txt``
 core reset loses a snoop     high     no response, host recovers by its time-out     ``model_core_reset_lost_snoop.txt``
@@ -87,7 +88,7 @@ stale fetch after a core     high     core reset empties the egress FIFO        
 reset
 ============================ ======== ============================================== ==================================
 
-**Snoop overtakes a Fill held in the crossbar.** With ``CROSSBAR_ORDER`` false the message model finds it in five steps. FillE A fills the local queue, FillS B is taken and waits in the crossbar, SnpData B is read, reaches the head with an empty mask and is answered RspI, and the device cache holds B in S after the host has been told it does not. The plan's crossbar hold closes it. The model also assumes that a local request reaches its slice no later than a snoop read from the ingress FIFO in the same cycle, which the plan's latencies must keep.
+**Snoop overtakes a Fill held in the crossbar.** With ``CROSSBAR_ORDER`` false the message model finds it in five steps. FillE A fills the local queue, FillS B is taken and waits in the crossbar, SnpData B is read, reaches the head with an empty mask and is answered RspI, and the device cache holds B in S after the host has been told it does not. The plan's crossbar hold closes it. The crossbar holds a snoop while its local path holds a stuck request to the snoop's own line, and lreq is closed while the snoop waits, so the snoop waits only for requests to its line that lreq took before it, and neither requests to other lines nor later requests extend the wait. The model also assumes that a local request reaches its slice no later than a snoop read from the ingress FIFO in the same cycle, which the plan's latencies must keep.
 
 **Way dropped on a downgrade.** The interface manual lets the device cache hold a line in S or I after a downgrade, while the slice sets the way to S whatever the answer. With ``DOWNGRADE_DROPS`` true the message model finds a device cache that answers a downgrade of A clean, drops A and refills the same way with B. FillS B finds A in S and is dropped, and a later SnpInv B finds no match and is answered RspI while the device cache holds B. The committed model keeps the line in S until the device cache posts Evict, and the device cache is in I after a downgrade only when its Writeback crossed it.
 
@@ -115,7 +116,11 @@ The RTL differs from these decisions in three places. Internal work skips the se
 Left out
 --------
 
-Neither model covers more than one slice, the clock gating, the bank clearing after a reset, snoop IDs, the beats of lwb and hrsp, the buffer banks, the register interface or the latencies. The pipeline model places both lines in one bank and each alone in its set, so lines of one set meet only in the message model, and its device cache keeps S after a downgrade. It holds ``cfg_free_min`` at 1 and has no reset, which would return it to its start state, so writes of FREE_MIN and resets are checked only in the message model. Versions count modulo 3 and 2, so a copy that is exactly a multiple of that many writes old would pass as current. The deadlock checks do not cover starvation. The message model allows one reset per run, and a second reset starts from a state that the first one can also reach. The host's time-out is modelled as giving up, at the reset, exactly the snoops that the reset lost. A pipeline model with a FREE_MIN write between edges, run before the hub's event registers were folded into the pending flags, passed 41 million states without finishing in 15 minutes. Larger configurations (two-entry local queues in the message model, deeper queues or response staging in the pipeline model) were not run to completion, and none of these is part of ``make model``.
+Neither model covers more than one slice, the clock gating, the bank clearing after a reset, snoop IDs, the beats of lwb and hrsp, the buffer banks, the register interface or the latencies. The pipeline model places both lines in one bank and each alone in its set, so lines of one set meet only in the message model, and its device cache keeps S after a downgrade. It holds ``cfg_free_min`` at 1 and has no reset, which would return it to its start state, so writes of FREE_MIN and resets are checked only in the message model. Versions count modulo 3 and 2, so a copy that is exactly a multiple of that many writes old would pass as current. The deadlock checks do not cover starvation, so neither model checks that a closed lreq bounds a snoop's wait. The message model allows one reset per run, and a second reset starts from a state that the first one can also reach. The host's time-out is modelled as giving up, at the reset, exactly the snoops that the reset lost.
+
+The message model's crossbar register has one entry, where the RTL's skid buffer has a main and a spare entry. With one entry, lreq is already closed whenever the register is full, so the model never closes lreq for a waiting snoop and never holds one request behind another in the crossbar. A copy with a two-entry crossbar, in which lreq stays open with one entry full unless a snoop waits, passed at 8,792,856 states in 417 s, past the five-minute limit, and is not part of ``make model``. Neither model has the cycle between the start of a wait and the fall of lreq_ready, in which lreq can still take a request. Such a request is taken before the snoop's read, and the two-entry copy reaches the same contents by posting it just before the snoop reaches the head of the ingress FIFO. The pipeline model takes local requests straight into its queue, so the crossbar hold is checked only in the message model.
+
+A pipeline model with a FREE_MIN write between edges, run before the hub's event registers were folded into the pending flags, passed 41 million states without finishing in 15 minutes. Larger configurations (two-entry local queues in the message model, deeper queues or response staging in the pipeline model) were not run to completion, and none of these is part of ``make model``.
 
 Directed cases
 --------------
@@ -159,4 +164,7 @@ device cache answers a release on lwb        messages  answer for a slot that aw
 release sent when the drain starts           messages  device fetched stale data
 Writeback that finds S leaves the way in S   messages  fill found its way in use
 snoop ignores the lock                       messages  dirty data lost
+crossbar hold for requests to other lines    messages  snoop overtook an earlier local request to its line
+crossbar hold on the main entry only, with a messages  snoop overtook an earlier local request to its line
+two-entry crossbar
 ============================================ ========= ==========================================================

@@ -108,7 +108,7 @@ S3    write the row back if it changed, update the slot entry, load the response
 
 A candidate issues at S0 only if its set is not locked by another slot, its set is not held by S1, S2 or S3, its bank is not being written by S3 in this cycle, and every resource that it may need is reserved: a response credit, a device snoop credit, and a free slot that S1 to S3 have not taken. Priority is internal work first, then the snoop head, then the local head. A local head that has been eligible and passed over for ``cfg_age_max`` cycles goes ahead of the snoop head once. Internal work (a fill completion, a device snoop's completion, a freed slot's release, the start of a drain) carries its own slot and is not blocked by that slot's lock.
 
-The lock check and the bank grant are in one cycle, so a request to a locked set never reaches a bank. A snoop at the head of its queue also waits on a mask of the local queue entries to the same line that were queued when it became head (see the interface manual, Order and crossings). The crossbar holds a snoop for a slice while its own local path holds a request for that slice, so the mask sees every earlier local request.
+The lock check and the bank grant are in one cycle, so a request to a locked set never reaches a bank. A snoop at the head of its queue also waits on a mask of the local queue entries to the same line that were queued when it became head, a request queued in that same cycle included (see the interface manual, Order and crossings). The crossbar holds a snoop while its local request buffer holds a request to the snoop's line that cannot move in that cycle, and keeps lreq_ready low while the snoop waits, so the mask sees every earlier local request to the line, and the wait covers at most the buffer's two entries.
 
 After a core reset a slice writes every row of both banks to I, one row of each bank per cycle, in 256 cycles, and returns no credits until it has finished.
 

@@ -31,6 +31,7 @@ before the response backlog check               25 of 30   18 of 20
 with the response backlog check                 26 of 30   18 of 20
 crossbar leg stage, before the chained locks    25 of 30   18 of 20
 crossbar leg stage, with the chained locks      26 of 30   18 of 20
+crossbar hold on the snoop's line               26 of 30   18 of 20
 =============================================== ========== ==============
 
 The backpressure run releases a backlog of 48 published responses and requires them on 48 consecutive link_clk cycles, because a published message's first beat is driven as soon as the egress output register is free. This catches a stuck term in the egress output queue's room check. The mutant run takes about 18 minutes on four cores.
@@ -38,6 +39,8 @@ The backpressure run releases a backlog of 48 published responses and requires t
 The backpressure run also holds lsnp_ready low while every slice posts Writebacks for three parked dirty lines, then raises it and requires all 24 pulls and an idle engine. This is the check on the device snoop staging, which has two entries and no overflow check of its own. On a copy of the design with three device snoop credits per slice the run failed with 17 pulls and seven slots stuck in FILL, and it passes on the design. None of the other runs ever filled a staging.
 
 The crossbar's leg stage changed the draw, and one new survivor inverted bit 4 of slot 10's set in slice 2's snoop match. The locks and drains run now also chains locks in every slice. It puts 32 dirty E lines in all 32 slots at once, holds every pull so that each slot keeps its set in FILL, and then queues two host snoops for each slot in slot order, one to another line of the slot's set and one to the slot's own line, before it releases the pulls one at a time. Only the first pair meets an empty queue, so every later snoop reaches the head of its queue behind one that waited, which is the path of the snoop match's next-head compare. Neither snoop may be answered while its slot holds the set, the other line must get RspI without a device snoop, and the model checks the own line's outcome and the order. Each slice runs it on a set pattern and on its complement, so that every slot holds both values of every set bit (288 of 288 in each slice). On a copy of the design with that bit inverted the run failed (slice 2 answered a snoop while slot 10 held its set in FILL), and it passes on the design. It adds about 41 us of simulated time to the run.
+
+The crossings run ends with the snoop hold cases of the interface manual's Order and crossings, after a fresh start: a stream of local requests into slice 2, aimed at another set, at another line of a line A's set, at A itself and at A with dropped opcodes, with SnpData A and one snoop to each other slice sent while it lasts, and a local head of slice 5 waiting on a set locked by a held pull, with five snoops behind it. Every snoop to an idle slice must be answered at edge 11. SnpData A must be answered within 15 edges for a stream to another line, and within one set turn (4 cycles) for each request to A that lreq took up to two turns after its read for a stream to A, during which lreq must take nothing for two turns and must take requests again after the answer. The same cases run alone with ``+test=snoop_hold``. On the crossbar before its hold was limited to the snoop's line, they fail with 19 errors (SnpData A answered after 449 to 476 edges, no snoop to another slice answered during the streams, and none of the five snoops answered while the pull was held), and seeds 2 to 9 give the same. The mutant draw of this RTL, with the same 26 of 30 and 18 of 20 and the same six survivors, has no mutant in the line compare or the lreq close. Of 14 mutants of that logic, switched in a copy of the crossbar and each run against these cases and the crossings run, 13 fail. The survivor drives the lreq close from the hold without the snoop's valid, which needs the stale address left at the ingress head after a pop to equal a stuck request's line, and no run makes that case.
 
 The survivors change nothing that the interface manual specifies:
 
@@ -66,4 +69,7 @@ Known weaknesses
 * The chained locks print how many set bits each slot held in both values, but do not fail when that falls, because the specification leaves slot allocation free. A change to the allocation could quietly cut their reach.
 * Snoops to another line of a locked set get RspI whether or not they overtake the lock, so only the bench's 40-cycle check that they wait catches an overtaking one.
 * With the leg stage, the slot locks run's case with a snoop behind a waiting head probably no longer puts its tracked snoop behind one, which is how the survivor above escaped it. It was left as it is.
+* In the snoop hold cases, a snoop sent 0 to 7 cycles after lreq took a request to its line never finds that request still in the crossbar, so that part tests the slice's ordering only. A compare stuck at 0, an inverted compare bit and an inverted stuck term let a snoop overtake an earlier request there, and the cases catch them only through lreq's pause.
+* The bound for SnpData A behind a stream to another line of its set is met with no margin (15 of 15 edges), and the bound for a stream to A itself is loose (67 and 63 edges against 44 and 48 seen), since it counts every request taken up to two turns after the read. RspS and RspI are both accepted for the stream of Evict A and FillS A, because the model orders a snoop at hsnp and not at its ingress read.
+* A snoop to a slice with local requests queued is answered at edge 12, one cycle after edge 11, because the slice's order hold waits a cycle for its mask. The interface manual gives 11 without contention and does not state that cycle, and the cases allow it.
 * The proof for survivor 106 assumes that no slot is parked twice, and no run of the bench or proof breaks that assumption on purpose to show what would follow. A duplicated entry in the parked order is the one way the survivor could differ.

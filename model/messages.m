@@ -11,8 +11,12 @@ const
   HRSP_DEPTH: 4;
   VERSIONS: 3;
 
-  -- the ingress read of a snoop waits while a local request for the slice
-  -- waits in the crossbar for a queue credit
+  -- the RTL's skid buffer has two entries, but a two-entry crossbar runs past
+  -- the time-out of make model
+  CROSSBAR_DEPTH: 1;
+
+  -- the ingress read of a snoop waits while the crossbar holds a local request
+  -- to its line, and lreq is closed meanwhile
   CROSSBAR_ORDER: true;
 
   -- the device cache may drop a line when it answers a downgrade, without
@@ -35,7 +39,8 @@ type
   slot_count_t: 0..SLOTS;
   local_count_t: 0..LOCAL_DEPTH;
   local_index_t: 0..LOCAL_DEPTH-1;
-  hold_t: 0..LOCAL_DEPTH+1;
+  crossbar_index_t: 0..CROSSBAR_DEPTH-1;
+  hold_t: 0..LOCAL_DEPTH+CROSSBAR_DEPTH;
 
   state_t: enum { ST_I, ST_S, ST_E };
   snoop_op_t: enum { SNP_DATA, SNP_INV };
@@ -94,8 +99,8 @@ var
   end;
   ingress_count: 0..INGRESS_DEPTH;
 
-  crossbar_valid: boolean;
-  crossbar: local_request_t;
+  crossbar: array [crossbar_index_t] of local_request_t;
+  crossbar_count: 0..CROSSBAR_DEPTH;
 
   local_queue: array [local_index_t] of local_request_t;
   local_count: local_count_t;
@@ -199,9 +204,21 @@ begin
   return exists k: slot_t do slot[k].phase = PH_PARKED & slot[k].line = l end;
 end;
 
+function snoop_waits(): boolean;
+begin
+  if CROSSBAR_ORDER & ingress_count > 0 then
+    for i: crossbar_index_t do
+      if i < crossbar_count then
+        if crossbar[i].line = ingress[0].line then return true; end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
 function lreq_open(): boolean;
 begin
-  return local_count < LOCAL_DEPTH | !crossbar_valid;
+  return (local_count < LOCAL_DEPTH | crossbar_count < CROSSBAR_DEPTH) & !snoop_waits();
 end;
 
 function local_pending(l: line_t): hold_t;
@@ -213,8 +230,10 @@ begin
       if local_queue[i].line = l then n := n + 1; end;
     end;
   end;
-  if crossbar_valid then
-    if crossbar.line = l then n := n + 1; end;
+  for i: crossbar_index_t do
+    if i < crossbar_count then
+      if crossbar[i].line = l then n := n + 1; end;
+    end;
   end;
   return n;
 end;
@@ -243,11 +262,11 @@ begin
     local_queue[local_count].way := w;
     local_count := local_count + 1;
   else
-    assert !crossbar_valid "lreq taken with the crossbar full";
-    crossbar_valid := true;
-    crossbar.op := op;
-    crossbar.line := l;
-    crossbar.way := w;
+    assert crossbar_count < CROSSBAR_DEPTH "lreq taken with the crossbar full";
+    crossbar[crossbar_count].op := op;
+    crossbar[crossbar_count].line := l;
+    crossbar[crossbar_count].way := w;
+    crossbar_count := crossbar_count + 1;
   end;
 end;
 
@@ -263,11 +282,16 @@ begin
   local_count := local_count - 1;
   undefine local_queue[local_count];
 
-  if crossbar_valid then
-    local_queue[local_count] := crossbar;
+  if crossbar_count > 0 then
+    local_queue[local_count] := crossbar[0];
     local_count := local_count + 1;
-    crossbar_valid := false;
-    undefine crossbar;
+    for i: crossbar_index_t do
+      if i + 1 < crossbar_count then
+        crossbar[i] := crossbar[i + 1];
+      end;
+    end;
+    crossbar_count := crossbar_count - 1;
+    undefine crossbar[crossbar_count];
   end;
 
   if snoop_count > 0 then
@@ -370,7 +394,7 @@ begin
   end;
   undefine ingress;
   ingress_count := 0;
-  crossbar_valid := false;
+  crossbar_count := 0;
   undefine crossbar;
   undefine local_queue;
   local_count := 0;
@@ -465,7 +489,7 @@ end;
 -- crossbar
 
 rule "ingress read"
-  ingress_count > 0 & snoop_count < SNOOP_DEPTH & (!CROSSBAR_ORDER | !crossbar_valid)
+  ingress_count > 0 & snoop_count < SNOOP_DEPTH & !snoop_waits()
 ==>
 begin
   snoop_queue[snoop_count].op := ingress[0].op;
@@ -806,7 +830,7 @@ begin
   for k: slot_t do
     free_slot(k);
   end;
-  crossbar_valid := false;
+  crossbar_count := 0;
   undefine crossbar;
   local_count := 0;
   undefine local_queue;
@@ -941,7 +965,7 @@ invariant "a line in the buffer is not cached"
 
 liveness "every request completes"
   forall l: line_t do !host[l].snooping end &
-  ingress_count = 0 & snoop_count = 0 & local_count = 0 & !crossbar_valid &
+  ingress_count = 0 & snoop_count = 0 & local_count = 0 & crossbar_count = 0 &
   lsnp_count = 0 & hrsp_count = 0 &
   forall k: slot_t do
     (slot[k].phase = PH_FREE | slot[k].phase = PH_PARKED) & slot[k].answer = ANS_NONE

@@ -2260,6 +2260,11 @@ module rampion_tb;
       hrsp_mode = READY_ON;
       host_done.delete();
     end
+
+    // the snoop hold cases after a fresh start, with the device's own delays
+    dev.delay_min = 2;
+    dev.delay_max = 8;
+    snoop_hold_cases();
     finish_run();
   endtask
 
@@ -3120,6 +3125,207 @@ module rampion_tb;
     finish_run();
   endtask
 
+  // snoop hold cases, also run at the end of the crossings run
+  task automatic snoop_hold_cases();
+    // a request holds its set from S1 to S3, so one set takes a request every four cycles
+    localparam int SET_TURN = 4;
+    localparam int STREAM = 120;
+    int others [7] = '{0, 1, 3, 4, 5, 6, 7};
+    string streams [4] = '{"another set", "another line of the set of A", "A", "A with dropped opcodes"};
+    snoop_rec s;
+    line_t a;
+    start_up();
+    a = make_line(2, 0, 40, 30'h2D00_0000);
+    post(dev.fill(a, 0, 0));
+    settle("snoop hold setup");
+
+    // local streams into slice 2 that keep its local queue full
+    for (int variant = 0; variant < 4; variant++) begin
+      snoop_rec probes [$];
+      int gaps [$];
+      line_t b = (variant == 0) ? make_line(2, 1, 150, 30'h2D00_0001) : make_line(2, 0, 40, 30'h2D00_0002);
+      string what = $sformatf("snoop hold, stream to %s", streams[variant]);
+      int base, c0, edge0, first, last, earlier, limit, pause, after, slowest, late;
+
+      base = lreq_done;
+      lreq_accept_index.delete();
+      lreq_record = 1;
+      c0 = core_edge.size();
+      for (int i = 0; i < STREAM; i++) begin
+        case (variant)
+          0, 1: post_async((i % 2 == 0) ? dev.fill(b, 2, 0) : dev.evict(b));
+          2: post_async((i % 2 == 0) ? dev.evict(a) : dev.fill(a, 0, 0));
+          default: post_async(dev.raw(5 + i % 3, 0, a));
+        endcase
+      end
+      core_cycles(10);
+
+      // An Evict or FillS of A taken between hsnp and the ingress read counts as earlier, so
+      // RspI and RspS are both right. The snoop is sent just after a FillS was taken, while
+      // the model holds A in S.
+      if (variant == 2) begin
+        int seen;
+        do begin
+          seen = lreq_done;
+          @(negedge core_clk);
+        end while (lreq_done == seen || (lreq_done - base) % 2 == 1);
+      end
+      snoop(SNP_DATA, a, s);
+      if (variant == 2) begin
+        check(s.resolved && s.code == RSP_S, $sformatf("%s: SnpData A sent while the model held A in I", what));
+        model.order_free(s);
+      end
+      probes.push_back(s);
+
+      // one snoop to each other slice
+      foreach (others[n]) begin
+        while (core_edge.size() < c0 + 50 * (n + 1))
+          @(negedge core_clk);
+        snoop(SNP_DATA, fresh_line(others[n], n % 2, 60 + n), s);
+        probes.push_back(s);
+      end
+      wait_posted();
+      lreq_record = 0;
+      settle(what);
+      host_done.delete();
+
+      // Without contention a response is written 11 edges after the ingress read. A local
+      // request to the set of A that issued first holds the set for one more turn. For its own
+      // line, SnpData A also waits a turn for each request to A taken before its read, which
+      // falls within two turns of edge 0 because the crossbar waits for at most two requests.
+      edge0 = ingress_edge0(probes[0].l0_index);
+      publish_window(rise_of(probes[0]), first, last);
+      earlier = 0;
+      foreach (lreq_accept_index[i])
+        if (lreq_accept_index[i] < edge0 + 2 * SET_TURN)
+          earlier++;
+      limit = (variant >= 2) ? 11 + SET_TURN * earlier : 11 + SET_TURN;
+      if (variant == 2)
+        check(probes[0].answered && probes[0].got_kind == KIND_RSP && probes[0].dsnp_op < 0 && (probes[0].got_code == RSP_S || probes[0].got_code == RSP_I),
+              $sformatf("%s: SnpData A got kind %0d code %0d, expected RspS or RspI", what, probes[0].got_kind, probes[0].got_code));
+      else
+        expect_answer(probes[0], KIND_RSP, RSP_S, -1, $sformatf("%s: SnpData A", what));
+      check(first >= 0 && first - edge0 <= limit, $sformatf("%s: SnpData A answered %0d core edges after the ingress read, limit %0d", what, first - edge0, limit));
+
+      // the other slices see no contention at all
+      slowest = 0;
+      late = 0;
+      for (int i = 1; i < probes.size(); i++) begin
+        int other_first, other_last;
+        int other_edge0 = ingress_edge0(probes[i].l0_index);
+        publish_window(rise_of(probes[i]), other_first, other_last);
+        expect_answer(probes[i], KIND_RSP, RSP_I, -1, $sformatf("%s: snoop to slice %0d", what, slice_of(probes[i].line)));
+        if (other_first < 0 || other_first - other_edge0 > 11 || other_last - other_edge0 < 11)
+          late++;
+        if (other_first - other_edge0 > slowest)
+          slowest = other_first - other_edge0;
+      end
+      check(late == 0, $sformatf("%s: %0d of %0d snoops to other slices not answered at 11 core edges after the ingress read, the slowest at %0d", what, late, probes.size() - 1, slowest));
+
+      // lreq pauses while SnpData A waits at the ingress head for a request to A, then resumes
+      pause = 0;
+      after = 0;
+      for (int i = 1; i < lreq_accept_index.size(); i++) begin
+        int gap = lreq_accept_index[i] - lreq_accept_index[i - 1];
+        gaps.push_back(gap);
+        if (lreq_accept_index[i] > edge0 && lreq_accept_index[i] <= edge0 + 4 * SET_TURN && gap > pause)
+          pause = gap;
+        if (lreq_accept_index[i] > first)
+          after++;
+      end
+      gaps.sort();
+      check(gaps[gaps.size() / 2] == SET_TURN, $sformatf("%s: stream ran at one request in %0d cycles, not one a set turn", what, gaps[gaps.size() / 2]));
+      check(gaps[gaps.size() - 1] <= 2 * SET_TURN, $sformatf("%s: lreq took no request for %0d cycles", what, gaps[gaps.size() - 1]));
+      check(after > 0, $sformatf("%s: no local request taken after SnpData A was answered", what));
+      if (variant >= 2)
+        check(pause >= 2 * SET_TURN, $sformatf("%s: lreq went on taking requests every %0d cycles while SnpData A waited", what, pause));
+      $display("%s: SnpData A got %s in %0d core edges (limit %0d), other slices at most %0d, longest lreq gap %0d cycles after edge 0",
+               what, probes[0].answered ? code_name(probes[0].got_code) : "no answer", first - edge0, limit, slowest, pause);
+    end
+
+    // one Evict or FillS of A amid the stream to another set, with SnpData A sent 0 to 7 cycles
+    // after lreq took it, so that the snoop reaches the ingress head while the request waits in
+    // the crossbar or in the local queue
+    for (int delay = 0; delay < 8; delay++) begin
+      line_t c = make_line(2, 1, 150, 30'h2D00_0001);
+      bit evict = delay % 2 == 0;
+      int ticket;
+      for (int i = 0; i < 40; i++) begin
+        post_async((i % 2 == 0) ? dev.fill(c, 2, 0) : dev.evict(c));
+        if (i == 19) begin
+          post_async(evict ? dev.evict(a) : dev.fill(a, 0, 0));
+          ticket = lreq_issued;
+        end
+      end
+      while (lreq_done < ticket)
+        @(negedge core_clk);
+      core_cycles(delay);
+      snoop(SNP_DATA, a, s);
+      wait_posted();
+      settle("snoop hold, one request to A");
+      expect_answer(s, KIND_RSP, evict ? RSP_I : RSP_S, -1, $sformatf("snoop hold, one request to A: SnpData A %0d cycles after %s A", delay, evict ? "Evict" : "FillS"));
+    end
+
+    // a local head waiting on a locked set of slice 5
+    begin
+      line_t w = make_line(5, 0, 9, 30'h2D00_0010);
+      line_t x = make_line(5, 0, 9, 30'h2D00_0011);
+      int targets [5] = '{5, 0, 3, 4, 7};
+      string latencies = "";
+      int pulls, base, taken;
+      make_line_state(w, 0, ST_E, 1);
+      pulls = model.n_pull;
+      dev.hold_all = 1;
+      post(dev.writeback(w));
+      settle_held();
+      dev.hold_all = 0;
+      check(model.n_pull == pulls + 1 && dev.pending() == 1, "snoop hold, locked set: the pull of W is not held");
+
+      // FillS and Evict of X fill the local queue behind the lock until lreq stops
+      base = lreq_done;
+      for (int i = 0; i < 30; i++)
+        post_async((i % 2 == 0) ? dev.fill(x, 1, 0) : dev.evict(x));
+      core_cycles(60);
+      taken = lreq_done - base;
+      core_cycles(40);
+      check(taken < 30 && lreq_done - base == taken, $sformatf("snoop hold, locked set: lreq took %0d then %0d requests behind the lock", taken, lreq_done - base));
+
+      // One snoop to another set of slice 5, then one to each of four other slices, spaced so
+      // that no two responses meet. The snoop to slice 5 is allowed one set turn, like SnpData A.
+      foreach (targets[i]) begin
+        int first, last, edge0, limit;
+        snoop(SNP_DATA, fresh_line(targets[i], 1, 9), s);
+        core_cycles(30);
+        edge0 = ingress_edge0(s.l0_index);
+        publish_window(rise_of(s), first, last);
+        limit = (i == 0) ? 11 + SET_TURN : 11;
+        expect_answer(s, KIND_RSP, RSP_I, -1, $sformatf("snoop hold, locked set: snoop to slice %0d", targets[i]));
+        if (s.answered)
+          check(first >= 0 && first - edge0 <= limit && last - edge0 >= 11,
+                $sformatf("snoop hold, locked set: snoop to slice %0d answered %0d to %0d core edges after the ingress read, limit %0d", targets[i], first - edge0, last - edge0, limit));
+        latencies = {latencies, s.answered ? $sformatf(" %0d", first - edge0) : " none"};
+      end
+      $display("snoop hold, locked set: snoops to slices 5, 0, 3, 4 and 7 answered in%s core edges while the pull was held", latencies);
+      check(lreq_done - base == taken && dev.pending() == 1, "snoop hold, locked set: the local head stopped waiting before the snoops were answered");
+
+      dev.release_all(longint'(core_edge.size()));
+      wait_posted();
+      settle("snoop hold, locked set");
+      snoop(SNP_DATA, w, s);
+      settle("snoop hold probe");
+      expect_answer(s, KIND_FWD, RSP_IFWD, -1, "snoop hold, locked set: W after its pull");
+      snoop(SNP_DATA, x, s);
+      settle("snoop hold probe");
+      expect_answer(s, KIND_RSP, RSP_I, -1, "snoop hold, locked set: X after 15 FillS and Evict pairs");
+      check(model.drops == STREAM, $sformatf("snoop hold: the model counts %0d dropped requests, %0d were sent", model.drops, STREAM));
+    end
+  endtask
+
+  task automatic test_snoop_hold();
+    snoop_hold_cases();
+    finish_run();
+  endtask
+
 
   // end of run
   task automatic finish_run();
@@ -3182,6 +3388,7 @@ module rampion_tb;
       "apb": test_apb();
       "review_cases": test_review_cases();
       "bank_stream": test_bank_stream();
+      "snoop_hold": test_snoop_hold();
       default: begin
         $display("unknown test %s", test_name);
         $display("BENCH FAIL");

@@ -36,7 +36,7 @@ module rampion_crossbar (
   logic [2:0] local_slice;
   logic spare_valid;
   logic [46:0] spare_data;
-  logic [2:0] spare_slice;
+  logic local_open;
 
   logic [2:0] snoop_slice;
   logic snoop_hold;
@@ -87,11 +87,12 @@ module rampion_crossbar (
     end
   end
 
-  // local request skid buffer, closed until every slice has cleared its banks
+  // local request skid buffer, closed until every slice has cleared its banks, and while a snoop
+  // waits on a request that it holds
   skid_buffer #(.WIDTH(47)) u_local_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .enable(slices_ready),
+    .enable(local_open),
     .in_valid(lreq_valid),
     .in_ready(lreq_ready),
     .in_data(lreq_data),
@@ -104,14 +105,18 @@ module rampion_crossbar (
 
   assign local_slice = local_data[2:0];
   assign local_move = local_valid & lreq_has_credit[local_slice];
-  assign spare_slice = spare_data[2:0];
 
   // ordering hold
-  // A local request that moves in this cycle reaches the slice together with
-  // the snoop, which the slice counts as earlier, so only a stuck one holds
+  // the snoop at the head of the ingress FIFO waits for a request to its own line that the skid buffer
+  // holds and cannot move in this cycle. a request that moves in this cycle reaches the slice together
+  // with the snoop, which the slice counts as earlier. lreq_ready is low from the next cycle for as long
+  // as the snoop waits, so the snoop waits for at most the buffer's two entries, both taken before it
+  // is read, whatever lreq offers meanwhile
   assign snoop_slice = snoop_addr[2:0];
-  assign snoop_hold = (local_valid & ~local_move & (local_slice == snoop_slice)) | (spare_valid & (spare_slice == snoop_slice));
+  assign snoop_hold = (local_valid & ~local_move & (local_data[41:0] == snoop_addr)) |
+                      (spare_valid & (spare_data[41:0] == snoop_addr));
   assign snoop_pop = snoop_valid & snp_has_credit[snoop_slice] & ~snoop_hold;
+  assign local_open = slices_ready & ~(snoop_valid & snoop_hold);
 
   // channel registers toward the slices
   for (genvar i = 0; i < 8; i++) begin : g_next
