@@ -3,6 +3,9 @@ source $root/flow/settings/place.tcl
 source $root/flow/settings/route.tcl
 source $root/flow/settings/eco.tcl
 
+# the reroute takes the top router's 12 threads
+set_thread_count 12
+
 # a pass reads one routed database with its extraction and writes the next: the first from the
 # detailed route, a second from the first's result. cells and reports carry the pass's name
 set eco_from [expr {[info exists ::env(FLOW_ECO_FROM)] ? $::env(FLOW_ECO_FROM) : "5_2_route"}]

@@ -2,6 +2,13 @@ source $::env(FLOW_ROOT)/flow/load.tcl
 source $root/flow/settings/place.tcl
 source $root/flow/settings/route.tcl
 read_db $out/5_1_grt.odb
+
+# the top's router runs on 12 threads to shorten the flow's longest stage. the slice keeps the 8
+# of its signed-off layout, since a route differs with the thread count
+if {$level eq "rampion"} {
+  set_thread_count 12
+}
+
 lassign [dict get $route_layers $level] signal_low signal_high clock_low clock_high
 if {![grt::have_routes]} {
   error "detailed route: the database holds no global route"
