@@ -9,7 +9,7 @@ if {$level eq "rampion"} {
   set_thread_count 12
 }
 
-# the top's router held the same 3 violations from its 31st to its 40th round, so it stops at 40
+# the top's router held the same 3 violations from its 28th to its 40th round, so it stops at 40
 # and routes the nets at what is left afresh (below)
 set droute_retries 2
 if {$level eq "rampion"} {

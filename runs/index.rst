@@ -439,6 +439,30 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `handoff`_
+   * - slice-rebuild
+     - slice
+     - 66bbf2b (the slice's inputs unchanged since 07aa640; empty ``build/``)
+     - GDS, views, sign-off's whole run (not recorded, SIGNOFF PASS, 28 checks, its record group equal to the recorded run)
+     - 27,036
+     - +20.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 12,410
+     - `crossbar-hold`_
+   * - top-line-hold
+     - top
+     - 9b66bda (crossbar hold on the snoop's line), detailed route at 47e5fb6 and a48e822
+     - detailed route, stopped with 3 violations after 40 rounds and 7 after 17 rounds of its retry; no ECO, final or sign-off
+     - 24,943 synthesized
+     - +3.9
+     - 0.0
+     - -7.9
+     - 0
+     - 3
+     - 152,539
+     - `crossbar-hold`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst
@@ -455,3 +479,4 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
 .. _top-closure: top-closure.rst
 .. _clean-build: clean-build.rst
 .. _handoff: handoff.rst
+.. _crossbar-hold: crossbar-hold.rst

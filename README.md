@@ -8,9 +8,11 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 ## Status
 
-The design is signed off as the requirements count it: `make signoff`, run from a clean checkout with an empty `build/`, gives SIGNOFF PASS at both levels (slice 27 checks, top 30) and every one of the project's own scripts passes (runs/clean-build). That build rebuilt both levels byte for byte as the layouts that sign-off had passed stage by stage (slice 07aa640, top `rampion_z2`), apart from the dates that the GDS and SPEF writers stamp, and every figure of its top run equals the recorded run's. It ran as two invocations of make into one folder, since the first was stopped by the end of a session; the second went on at the first stage whose output was missing.
+The design is not signed off at this commit. The crossbar's ordering hold now waits only for a stuck local request to the snoop's own line, with lreq closed while it waits (9b66bda). Before that change a stream of local requests into one slice, or a local head waiting on a locked set, held every host snoop for as long as it lasted. The change is in the top's RTL. On it the bench passes (all 12 runs, 17 of 17 items, the crossings run now ending with the snoop hold cases, which fail on the crossbar before the change), and so do the mutant draw (26 of 30, 18 of 20 in control logic), coverage (100% of lines and branches), the survivor proofs and both protocol models. The slice is unchanged. It was built again from an empty `build/` and sign-off's whole run on it says SIGNOFF PASS with 28 checks, its figures equal to the recorded run's. The top was laid out again from synthesis, and its detailed route stops with three spacing violations at the L's inside corner, where two nets from slew buffers on the vertical leg's edge wrap round the notch's obstruction. A retry that routes those nets afresh did not clear them, so no routed top of this RTL exists, and sign-off and the own scripts have not run on one (runs/crossbar-hold). The top's figures below are those of the layout of the RTL before the change, unless a row says otherwise.
 
-`make handoff` then wrote the hand-off set of both levels from that build (GDS, abstracts, timing models at SS, TT and FF, netlists, extractions, the constraints of each mode and the clock table) and its check passed (runs/handoff). The integration notes are in `doc/integration.rst`.
+Before that change (66bbf2b), the design was signed off as the requirements count it: `make signoff`, run from a clean checkout with an empty `build/`, gives SIGNOFF PASS at both levels (slice 27 checks, top 30) and every one of the project's own scripts passes (runs/clean-build). That build rebuilt both levels byte for byte as the layouts that sign-off had passed stage by stage (slice 07aa640, top `rampion_z2`), apart from the dates that the GDS and SPEF writers stamp, and every figure of its top run equals the recorded run's. It ran as two invocations of make into one folder, since the first was stopped by the end of a session; the second went on at the first stage whose output was missing.
+
+`make handoff` then wrote the hand-off set of both levels from that build, which does not hold the current crossbar (GDS, abstracts, timing models at SS, TT and FF, netlists, extractions, the constraints of each mode and the clock table) and its check passed (runs/handoff). The integration notes are in `doc/integration.rst`.
 
 The slice's whole run (`signoff run signoff/rampion_slice.toml --record`, layout of 07aa640, repeated on the GDS streamed again from the same database) says SIGNOFF PASS with 27 checks, and the top's whole run (`signoff run signoff/rampion.toml --record -j 12`, build folder `rampion_z2`, the layout of 3635503 after the ECO stage's second pass of a4e9c24) says SIGNOFF PASS with 29 checks; both are recorded in `runs/signoff.csv`. What stays open is held against the requirements, not against sign-off: the cell estimates and the outline (below, each with its row in `signoff/pending` or its figure), and the weaknesses listed under Sign-off.
 
@@ -36,20 +38,20 @@ Four RTL changes were made after the freeze, each with the run that called for i
 | global route overflow | none | slice 0; top of d3b610a 0, of b662599 0 (`rampion_y`) and of 3635503 0 (`rampion_z`, `rampion_z2`) | runs/top-closure |
 | detailed route | no violations | slice none; top of 3635503 none after 32 iterations and none after each ECO pass, where sign-off's routing, lvs and drc (803 of 4,015 windows) pass (`rampion_z2`) | runs/top-closure |
 | slice cells (estimate) | 22,000 | 25,486 synthesized at REQ_DEPTH 8 (28,931 synthesized at 16), 27,036 placed cells on the routed layout | runs/slice-size, slice sign-off |
-| top cells (estimate) | 14,000 | 24,424 synthesized (sign-off's figure), counting the 21 macro and slice instances as one cell each | sign-off's whole run on `rampion_z2` and on the clean build |
+| top cells (estimate) | 14,000 | 24,424 synthesized (sign-off's figure), counting the 21 macro and slice instances as one cell each; 24,943 in the flow's synthesis report at 9b66bda (24,445 by that report for the RTL before) | sign-off's whole run on `rampion_z2` and on the clean build; runs/crossbar-hold |
 | macros | 29 | 29 (16 x 256x128, 8 x 256x64, 5 x 64x64) | top synthesis, 62390d2 |
 | slice footprint | about 120 x 95 um, 53% | 131.3 x 95.0 um, 55.2% on the routed layout (sign-off's utilization) | slice sign-off, 07aa640 |
 | L outline | about 660 x 530 um | 721.9 x 548.6 um with 28 um and 20 um trunk strips | runs/top-closure |
 | SLVT share | at most 28% | 12.1% over the top and its eight slices (slice 12.7%, top 9.0%, fill and taps left out); the top's utilization over its L is 73.2% | `make cell-share` on `rampion_z2` |
 | slice power and drop | drop at most 3% per rail | 20.5 mW with the current bench's workload, 0.19% drop (sign-off) | slice sign-off, layout of 07aa640, repeated at this commit |
 | top drop | at most 3% per rail (requirements); the locked limit is 2% | VDD 1.40% (at clock_trim_u_slice4_1), VSS 1.56% (at clock_trim_u_slice5_0), both in the gate cluster, in the whole run on `rampion_z2`; VDD 1.30%, VSS 1.33% on `rampion_y` without the shared stage (ir group alone); VDD 1.96%, VSS 2.09% and the slices 0.60 to 0.75% on d3b610a | sign-off, runs/top-closure |
-| snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, `.ci/run` on a clean clone, 01b824e |
-| snoop_latency | at most 14 core cycles | 11 with the leg stage (10 before) | bench run latency, 01b824e |
-| dirty_latency | at most 18 core cycles | 13 with the leg stage (12 before) | bench run latency, 01b824e |
-| bench | every run passes | all 12 runs pass (17 of 17 items) | `.ci/run` on a clean clone, 01b824e |
-| coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 215 and 358 points) | `.ci/run` on a clean clone, 01b824e |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` on a clean clone, 01b824e |
-| protocol models | pass, each under 5 minutes | messages 3.4 M states in 180 s, pipeline 8.7 M states in 252 s | `make model`, 5cd1629 |
+| snoop_rate, local_rate, line_rate | 1.0 | 1.0, 1.0, 1.0 | bench run workload, `.ci/run` on a clean clone, a48e822 |
+| snoop_latency | at most 14 core cycles | 11 with the leg stage (10 before) | bench run latency, a48e822 |
+| dirty_latency | at most 18 core cycles | 13 with the leg stage (12 before) | bench run latency, a48e822 |
+| bench | every run passes | all 12 runs pass (17 of 17 items), with the snoop hold cases in the crossings run | `.ci/run` on a clean clone, a48e822 |
+| coverage | 90% of lines and branches | 100% and 100% (Verilator's count, 215 and 358 points) | `.ci/run` on a clean clone, a48e822 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `.ci/run` on a clean clone, a48e822 |
+| protocol models | pass, each under 5 minutes | messages 3.4 M states in 157 s, pipeline 8.7 M states in 172 s | `make model` on the models of 9b66bda |
 
 ### Sign-off
 
@@ -66,12 +68,14 @@ The project's own scripts on the flow's final netlists and extractions of `rampi
 
 Open against the requirements, each with its figure in `signoff/pending` or here:
 
+* the top of the current RTL: its detailed route stops with three spacing violations at the L's inside corner (row `top_layout` in `signoff/pending`), so it has no final database, GDS or sign-off run, and the hand-off set is that of the layout before;
 * the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um, and the wider trunk strips, which make the L 721.9 x 548.6 um against about 660 x 530 um; the top, 24,424 synthesized cells against 14,000;
 * the locked cell limits of both levels (44,000 and 28,000) are twice the requirements' estimates (22,000 and 14,000), and the locked drop limits (2% at the top, 1% in the slice) are stricter than the requirements' 3% per rail; the figures above are held to the requirements' estimates and to the locked drop limits.
 
 Weaknesses, not counted by any check:
 
 * the regional gates' clock pins, on the shared stage's net, read 54.1 to 78.9 ps of clock slew at TT in a look outside the flow (OpenSTA with the TT libraries on the flow's extraction of `rampion_z2`), four of them (slice gates 0, 1, 4 and 5) over the 60 ps that sign-off holds registers to; `rampion_x`, with the root buffer driving them, read 50.2 to 58.1 ps. Sign-off's clock slew item counts the 5,701 registers and does not take these pins, and no SDC of the project limits clock slew. The cause is the resistance of the shared stage's routed net (850 to 1,056 ohm to those four gates, 310 to 494 ohm to the rest). A probe that gave the gates a driver of their own on the routed top brought them to 38.0 to 42.2 ps but took the derated skew over core_clk sinks to 112.2 ps against 100, so the fix has to keep the shared net and lay out its loads anew in the tree stage, which needs the top laid out again from the tree (runs/top-closure);
+* whether a local request counts as earlier or later than a snoop is decided at the snoop's ingress read, which the ports do not show while snoops wait for credits, so the bench accepts either outcome there (design review H4); the snoop hold cases' own weaknesses are in doc/verification.rst, among them a mutant of the lreq close that no run kills;
 * the top's setup margin at SS is 2.9 ps, on the one gate-enable path above, after two ECO passes; the first pass's reroute had cost that path 8.6 ps and the second 3.7 ps;
 * mutants: sign-off's mutant group passes (26 of 30, 18 of 20 in control logic), and the six survivors are those listed in doc/verification.rst, with the reason each changes nothing that the interface manual specifies. `make formal` proves survivor 101 equivalent to the design with nothing assumed beyond reset, and survivor 106 only under the unproven assumption that no slot is parked twice.
 
@@ -102,6 +106,6 @@ It runs `make ci`: `signoff run --only lock,design,bench,mutants` on the top and
 | `make top-views` | the routed top's abstract and its timing model at each corner, each corner in a session of its own |
 | `make handoff`, `make handoff-selftest` | the hand-off set in `build/handoff/` (both levels' GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of each mode written by OpenSTA, and the clock table, with a manifest), checked for ports that agree between netlist, abstract and models; and that check failing on broken copies (doc/integration.rst) |
 
-The sign-off command is the project's sign-off, and only its SIGNOFF PASS is signed off. The own scripts stand beside it for what it does not judge (flat timing, the clock table against the plan's targets, the scan flush), and none of them re-checks what it checks. `make signoff` stops at detailed routing while the router leaves violations. A pass may route for a fixed number of iterations (FLOW_DROUTE_ITERATIONS, with FLOW_ROUTE_DIRTY=1 to go on with violations), outside make. The slice's detailed route takes about an hour at 8 threads and the top's longer, so `make signoff` from an empty `build/` takes most of a session.
+The sign-off command is the project's sign-off, and only its SIGNOFF PASS is signed off. The own scripts stand beside it for what it does not judge (flat timing, the clock table against the plan's targets, the scan flush), and none of them re-checks what it checks. `make signoff` stops at detailed routing while the router leaves violations. A pass may route for a fixed number of iterations (FLOW_DROUTE_ITERATIONS, with FLOW_ROUTE_DIRTY=1 to go on with violations), outside make. The slice routes at 8 threads and the top's detailed route and ECO passes at 12, and `make signoff` from an empty `build/` takes about six hours on 15 cores, most of a session.
 
 Results go to `build/`, which is not committed. `runs/` keeps the table of runs and a short record of each run that decided something.
