@@ -53,6 +53,6 @@ Not run: the ECO passes, the final stage, GDS, sign-off and the own scripts on t
 What follows
 ------------
 
-The router needs the notch's corner kept clear: a keep-out on the routing layers just outside the corner, so that no net is guided round it, or the slew buffers kept off the vertical leg's edge. A probe of the detailed route on this global route with a 1 um square obstruction on M2 to M7 in the free corner (outside the flow, ``flow/route_detail.tcl`` with the obstruction added after the database is read) was started when this was written, and its result is not in this record. The retry of a48e822 stays in the stage, since it costs nothing on a clean route, but on this top it did not help.
+The router needs the notch's corner kept clear, so that no net is guided round it with its wires at spacing from the corner. The stage now keeps a 1 um square in the free corner out of M4 to M7 before it routes, leaving M2 and M3 open for the pins of the gate cluster's cells under the square. A first probe of that square on M2 to M7 was stopped before its result, since the square covers cells of the gate cluster. The stage with the square on M4 to M7 was started from the same global route when this was written, and its result is not in this record. The retry of a48e822 stays in the stage, since it costs nothing on a clean route, but on this top it did not help.
 
 The slice's detailed route stamp differs from its route since route_detail.tcl changed after it ran, so the runs after that were started with ``make -o build/rampion_slice/5_2_route.sha256``. The change leaves the slice's branch as it was (8 threads, 64 rounds, no retry on a clean route), and the slice's route was not run again to show it.
