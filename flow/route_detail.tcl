@@ -17,29 +17,6 @@ if {$level eq "rampion"} {
 }
 
 lassign [dict get $route_layers $level] signal_low signal_high clock_low clock_high
-
-# nets that wrapped round the corner of the notch's obstruction, the L's inside corner, kept spacing
-# violations there on M4 and M5 to the end, so a square in the free corner is kept out of the signal
-# layers from M4 up and the router takes them round it with room. M2 and M3 stay open for the pins
-# of the gate cluster's cells under it
-if {$level eq "rampion"} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  lassign [[odb::dbStringProperty_find $block notch_corner] getValue] corner_x corner_y
-  set corner_keepout 1.0
-  set x_high [expr {round($corner_x * $dbu)}]
-  set y_high [expr {round($corner_y * $dbu)}]
-  set x_low [expr {$x_high - round($corner_keepout * $dbu)}]
-  set y_low [expr {$y_high - round($corner_keepout * $dbu)}]
-  set low [[[$block getTech] findLayer M4] getRoutingLevel]
-  set high [[[$block getTech] findLayer $signal_high] getRoutingLevel]
-  foreach layer [[$block getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] <= $high} {
-      odb::dbObstruction_create $block $layer $x_low $y_low $x_high $y_high
-    }
-  }
-}
-
 if {![grt::have_routes]} {
   error "detailed route: the database holds no global route"
 }

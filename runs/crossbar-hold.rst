@@ -53,6 +53,10 @@ Not run: the ECO passes, the final stage, GDS, sign-off and the own scripts on t
 What follows
 ------------
 
-The router needs the notch's corner kept clear, so that no net is guided round it with its wires at spacing from the corner. The stage now keeps a 1 um square in the free corner out of M4 to M7 before it routes, leaving M2 and M3 open for the pins of the gate cluster's cells under the square. A first probe of that square on M2 to M7 was stopped before its result, since the square covers cells of the gate cluster. The stage with the square on M4 to M7 was started from the same global route when this was written, and its result is not in this record. The retry of a48e822 stays in the stage, since it costs nothing on a clean route, but on this top it did not help.
+The router needs the notch's corner kept clear, so that no net is guided round it with its wires at spacing from the corner. One attempt kept a 1 um square in the free corner out of M4 to M7 before the route (58184f6), leaving M2 and M3 open for the pins of the gate cluster's cells under it. From the same global route it converged far more slowly than the route without the square, and it was stopped at its 14th round with 336 violations::
+
+    15440 3143 2392 542 484 471 470 470 432 423 413 411 369 336
+
+where the route without it had 15 at that round. The square was taken out of the stage again. A first probe of a square on M2 to M7 was stopped before its result, since that square covers cells of the gate cluster. The cause that stands is the two slew buffers' placement at the vertical leg's edge, and the next attempt belongs before the route: a keep-out at the corner from placement on, or a guide that keeps those nets off it. The retry of a48e822 stays in the stage, since it costs nothing on a clean route, but on this top it did not help.
 
 The slice's detailed route stamp differs from its route since route_detail.tcl changed after it ran, so the runs after that were started with ``make -o build/rampion_slice/5_2_route.sha256``. The change leaves the slice's branch as it was (8 threads, 64 rounds, no retry on a clean route), and the slice's route was not run again to show it.

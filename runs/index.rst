@@ -454,7 +454,7 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
    * - top-line-hold
      - top
      - 9b66bda (crossbar hold on the snoop's line), detailed route at 47e5fb6 and a48e822
-     - detailed route, stopped with 3 violations after 40 rounds and 7 after 17 rounds of its retry; no ECO, final or sign-off
+     - detailed route, stopped with 3 violations after 40 rounds and 7 after 17 rounds of its retry; a second route with a keep-out at the inside corner stopped at 336 after 14 rounds; no ECO, final or sign-off
      - 24,943 synthesized
      - +3.9
      - 0.0
