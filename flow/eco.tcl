@@ -677,6 +677,8 @@ write_db $out/${eco_to}_grt.odb
 
 # an ECO route can stop on a pin without access (DRT-1231) on nets it did not touch; their wires go
 # too and the route runs once more
+source $root/flow/notch_tracks.tcl
+set notch_shapes [notch_track_obstructions]
 set attempts 0
 while 1 {
   incr attempts
@@ -698,6 +700,7 @@ while 1 {
     }
   }
   if {[dict size $nets] == 0} {
+    notch_track_obstructions_remove $notch_shapes
     write_db $out/${eco_to}_failed.odb
     error "eco route: $message"
   }
@@ -706,6 +709,7 @@ while 1 {
     odb::dbWire_destroy [$net getWire]
   }
 }
+notch_track_obstructions_remove $notch_shapes
 
 set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
 if {[llength $counts] == 0} {

@@ -166,7 +166,7 @@ FLOW_CTS_IN := flow/cts.tcl flow/clock_leaves.tcl flow/report.tcl flow/settings/
   flow/settings/rc.tcl
 FLOW_GRT_IN := flow/route_global.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/place.tcl flow/settings/rc.tcl
-FLOW_DRT_IN := flow/route_detail.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/rc.tcl
+FLOW_DRT_IN := flow/route_detail.tcl flow/notch_tracks.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/rc.tcl
 FLOW_FINISH_IN := flow/finish.tcl flow/report.tcl flow/settings/route.tcl flow/settings/rc.tcl
 FLOW_SLICE_ENV := FLOW_SDC=constraints/rampion_slice_func.sdc
 FLOW_TOP_ENV = $(FLOW_TOP_VIEWS_ENV) FLOW_SDC=constraints/rampion_func.sdc
@@ -188,7 +188,7 @@ $(eval $(call flow_stage,$(FLOW_TOP_DIR),rampion,5_2_route,5_1_grt.odb,5_2_route
   $(FLOW_DRT_IN) $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV)))
 # the top's last hold and slew misses are mended on its routed database, from that database's own
 # extraction, which a session of its own writes
-FLOW_ECO_IN := flow/eco.tcl flow/eco_clock.tcl flow/settings/eco.tcl flow/settings/clock_top.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/rc.tcl
+FLOW_ECO_IN := flow/eco.tcl flow/eco_clock.tcl flow/notch_tracks.tcl flow/settings/eco.tcl flow/settings/clock_top.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/rc.tcl
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),rampion,5_2_extract,5_2_route.odb,5_2_route.spef,flow/extract.tcl,\
   flow/settings/rc.tcl $(FLOW_SLICE_VIEWS),$(FLOW_TOP_ENV) FLOW_EXTRACT=5_2_route))
 $(eval $(call flow_stage,$(FLOW_TOP_DIR),rampion,5_3_eco,5_2_route.odb,5_3_eco.odb,flow/eco.tcl,\

@@ -9,8 +9,8 @@ if {$level eq "rampion"} {
   set_thread_count 12
 }
 
-# the top's router held the same 3 violations from its 28th to its 40th round, so it stops at 40
-# and routes the nets at what is left afresh (below)
+# the top's router held its last violations at the notch corner from about its 28th round to its
+# 40th, so it stops at 40 and routes the nets at what is left afresh (below)
 set droute_retries 2
 if {$level eq "rampion"} {
   set droute_iterations 40
@@ -25,8 +25,12 @@ if {![grt::have_routes]} {
 if {[info exists ::env(FLOW_DROUTE_ITERATIONS)]} {
   set droute_iterations $::env(FLOW_DROUTE_ITERATIONS)
 }
-utl::teeStringBegin
 set_routing_layers -signal $signal_low-$signal_high -clock $clock_low-$clock_high
+source $root/flow/notch_tracks.tcl
+apply_route_adjustment $route_adjustment $signal_low $signal_high
+notch_corner_global_route $signal_low $clock_low 15
+set notch_shapes [notch_track_obstructions]
+utl::teeStringBegin
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 set route_log [utl::teeStringEnd]
 set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
@@ -68,6 +72,7 @@ while {[lindex $counts end] > 0 && $retries < $droute_retries} {
     error "detailed route: no violation count in the log of its retry"
   }
 }
+notch_track_obstructions_remove $notch_shapes
 check_antennas -report_file $out/reports/route_antennas.rpt
 
 # a route that ends with violations or open nets stops the flow
