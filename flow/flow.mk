@@ -164,7 +164,7 @@ endef
 
 FLOW_CTS_IN := flow/cts.tcl flow/clock_leaves.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/place.tcl \
   flow/settings/rc.tcl
-FLOW_GRT_IN := flow/route_global.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+FLOW_GRT_IN := flow/route_global.tcl flow/notch_tracks.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/place.tcl flow/settings/rc.tcl
 FLOW_DRT_IN := flow/route_detail.tcl flow/notch_tracks.tcl flow/settings/place.tcl flow/settings/route.tcl flow/settings/rc.tcl
 FLOW_FINISH_IN := flow/finish.tcl flow/report.tcl flow/settings/route.tcl flow/settings/rc.tcl

@@ -15,17 +15,26 @@
 # on the edges
 set notch_track_spacing {M4 0.072 M5 0.072}
 set notch_track_reach 0.9
-proc notch_track_obstructions {} {
-  global notch_track_spacing notch_track_reach
+# the notch corner in database units, or nothing at a level without a notch
+proc notch_corner {} {
   set block [ord::get_db_block]
   set property [odb::dbStringProperty_find $block notch_corner]
   if {$property eq "NULL"} {
     return {}
   }
   set dbu [$block getDefUnits]
-  lassign [$property getValue] corner_x corner_y
-  set cx [expr {round($corner_x * $dbu)}]
-  set cy [expr {round($corner_y * $dbu)}]
+  return [lmap value [$property getValue] {expr {round($value * $dbu)}}]
+}
+
+proc notch_track_obstructions {} {
+  global notch_track_spacing notch_track_reach
+  set block [ord::get_db_block]
+  set corner [notch_corner]
+  if {[llength $corner] == 0} {
+    return {}
+  }
+  set dbu [$block getDefUnits]
+  lassign $corner cx cy
   set reach [expr {round($notch_track_reach * $dbu)}]
   set shapes {}
   dict for {name spacing} $notch_track_spacing {
@@ -105,30 +114,35 @@ proc notch_track_obstructions_remove {shapes} {
   }
 }
 
-# the window at the notch corner that the global route ahead of the detailed route keeps free on
-# M2: from the corner to the
+# the window at the notch corner that the global route keeps free on M2: from the corner to the
 # end of the vertical leg's rows (0.29 um to the left), to the top of the long leg's last full row
-# (0.19 um down), and 0.3 um along each notch edge, less the notch. no cell with a signal pin
-# may stand in it, since the global router could then not reach its pins
+# (0.19 um down), and 0.3 um along each notch edge, less the notch. no cell with a signal pin may
+# stand in it, since the global router could then not reach its pins
 set notch_window {0.29 0.19 0.3}
 
-proc notch_corner_window {} {
+# the detailed router stuck at the notch corner in four runs, with 2 to 4 violations within 0.3 um
+# of it from about its 28th round on, on M2 to M5, with the narrow obstructions above or without
+# them: the nets that run down the vertical leg's cell-free edge strip and along the cell-free
+# strip under the notch all turn in the gcells at the corner. while the global router runs, those
+# gcells are therefore obstructed on the signal layers from M3 to below the clock layers, and the
+# window on M2, so that the nets are guided to turn elsewhere. cell pins there keep M2, and the
+# clock layers stay open for the clock root net, which crosses the corner's gcells to the gate
+# cluster. the caller removes the obstructions before the database is written
+proc notch_corner_obstructions {signal_low clock_low} {
   global notch_window
   set block [ord::get_db_block]
-  set property [odb::dbStringProperty_find $block notch_corner]
-  if {$property eq "NULL"} {
+  set corner [notch_corner]
+  if {[llength $corner] == 0} {
     return {}
   }
+  lassign $corner cx cy
   set dbu [$block getDefUnits]
-  lassign [$property getValue] corner_x corner_y
-  set cx [expr {round($corner_x * $dbu)}]
-  set cy [expr {round($corner_y * $dbu)}]
   lassign [lmap value $notch_window {expr {round($value * $dbu)}}] left down beyond
-  set boxes [list [list [expr {$cx - $left}] [expr {$cy - $down}] [expr {$cx + $beyond}] $cy] \
+  set window [list [list [expr {$cx - $left}] [expr {$cy - $down}] [expr {$cx + $beyond}] $cy] \
     [list [expr {$cx - $left}] $cy $cx [expr {$cy + $beyond}]]]
   foreach inst [$block getInsts] {
     set bbox [$inst getBBox]
-    foreach box $boxes {
+    foreach box $window {
       lassign $box x0 y0 x1 y1
       if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
         foreach iterm [$inst getITerms] {
@@ -139,29 +153,7 @@ proc notch_corner_window {} {
       }
     }
   }
-  return $boxes
-}
-
-
-# the detailed router stuck at the notch corner in three runs, with 2 to 4 violations within
-# 0.3 um of it from about its 28th round on, on M2 to M5: the nets that run down the vertical leg's
-# cell-free edge strip and along the cell-free strip under the notch turn into each other there.
-# ahead of the detailed route the global route is therefore run again with the gcells that meet at
-# the corner obstructed on the signal layers between M2 and the clock layers, and the cell-free
-# window at the corner on M2 too, so that those nets are guided to turn elsewhere; the cell pins
-# there keep M2 and the clock layers stay open for the clock root and the core_clk port beside the
-# corner. the obstructions go after the global route
-proc notch_corner_global_route {signal_low clock_low congestion_iterations} {
-  set block [ord::get_db_block]
-  set window [notch_corner_window]
-  if {[llength $window] == 0} {
-    return 0
-  }
-  lassign [[odb::dbStringProperty_find $block notch_corner] getValue] corner_x corner_y
-  set dbu [$block getDefUnits]
   set reach [$block getGCellTileSize]
-  set cx [expr {round($corner_x * $dbu)}]
-  set cy [expr {round($corner_y * $dbu)}]
   set square [list [expr {$cx - $reach}] [expr {$cy - $reach}] [expr {$cx + $reach}] [expr {$cy + $reach}]]
   set tech [ord::get_db_tech]
   set low [[$tech findLayer $signal_low] getRoutingLevel]
@@ -171,15 +163,10 @@ proc notch_corner_global_route {signal_low clock_low congestion_iterations} {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] >= $clock} {
       continue
     }
-    set boxes [expr {[$layer getRoutingLevel] == $low ? $window : [list $square]}]
-    foreach box $boxes {
+    foreach box [expr {[$layer getRoutingLevel] == $low ? $window : [list $square]}] {
       lappend shapes [odb::dbObstruction_create $block $layer {*}$box]
     }
   }
-  puts "notch corner: global route again with [llength $shapes] obstructions at the corner"
-  global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose
-  foreach shape $shapes {
-    odb::dbObstruction_destroy $shape
-  }
-  return 1
+  puts "notch corner: [llength $shapes] obstructions for the global route"
+  return $shapes
 }

@@ -25,12 +25,10 @@ if {![grt::have_routes]} {
 if {[info exists ::env(FLOW_DROUTE_ITERATIONS)]} {
   set droute_iterations $::env(FLOW_DROUTE_ITERATIONS)
 }
-set_routing_layers -signal $signal_low-$signal_high -clock $clock_low-$clock_high
 source $root/flow/notch_tracks.tcl
-apply_route_adjustment $route_adjustment $signal_low $signal_high
-notch_corner_global_route $signal_low $clock_low 15
 set notch_shapes [notch_track_obstructions]
 utl::teeStringBegin
+set_routing_layers -signal $signal_low-$signal_high -clock $clock_low-$clock_high
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter $droute_iterations -verbose 1
 set route_log [utl::teeStringEnd]
 set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]

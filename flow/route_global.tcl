@@ -10,6 +10,8 @@ lassign [dict get $route_layers $level] signal_low signal_high clock_low clock_h
 set_routing_layers -signal $signal_low-$signal_high -clock $clock_low-$clock_high
 set_placement_padding -global -left $place_padding -right $place_padding
 apply_route_adjustment $route_adjustment $signal_low $signal_high
+source $root/flow/notch_tracks.tcl
+set notch_shapes [notch_corner_obstructions $signal_low $clock_low]
 
 # constraints against the built tree
 estimate_parasitics -placement
@@ -54,6 +56,9 @@ check_placement -verbose
 # the kit states no antenna rules, so this reads nothing but is kept as the flow's record
 check_antennas -report_file $out/reports/grt_antennas.rpt
 
+foreach shape $notch_shapes {
+  odb::dbObstruction_destroy $shape
+}
 estimate_parasitics -global_routing
 write_db $out/5_1_grt.odb
 set report_stage grt
