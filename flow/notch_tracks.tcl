@@ -114,20 +114,21 @@ proc notch_track_obstructions_remove {shapes} {
   }
 }
 
-# the window at the notch corner that the global route keeps free on M2: from the corner to the
-# end of the vertical leg's rows (0.29 um to the left), to the top of the long leg's last full row
-# (0.19 um down), and 0.3 um along each notch edge, less the notch. no cell with a signal pin may
-# stand in it, since the global router could then not reach its pins
+# the window at the notch corner that the global route keeps free: from the corner to the end of
+# the vertical leg's rows (0.29 um to the left), to the top of the long leg's last full row (0.19 um
+# down), and 0.3 um along each notch edge, less the notch. no cell stands in it
 set notch_window {0.29 0.19 0.3}
 
 # the detailed router stuck at the notch corner in four runs, with 2 to 4 violations within 0.3 um
 # of it from about its 28th round on, on M2 to M5, with the narrow obstructions above or without
 # them: the nets that run down the vertical leg's cell-free edge strip and along the cell-free
-# strip under the notch all turn in the gcells at the corner. while the global router runs, those
-# gcells are therefore obstructed on the signal layers from M3 to below the clock layers, and the
-# window on M2, so that the nets are guided to turn elsewhere. cell pins there keep M2, and the
-# clock layers stay open for the clock root net, which crosses the corner's gcells to the gate
-# cluster. the caller removes the obstructions before the database is written
+# strip under the notch all turn in the gcells at the corner, and the global route counts the
+# window as free tracks. while the global router runs, the window is therefore obstructed on the
+# signal layers from M2 to below the clock layers, which stay open for the clock root net. a
+# first global route with it read no overflow in 2 min 34 s (1 min 34 s without it); an
+# obstruction of the four gcells at the corner on M3 to M5, which hold the gate cluster's pins,
+# read an overflow of 86 in 10 min 40 s and slowed the repairs after it severalfold. the caller
+# removes the obstructions before the database is written
 proc notch_corner_obstructions {signal_low clock_low} {
   global notch_window
   set block [ord::get_db_block]
@@ -145,26 +146,19 @@ proc notch_corner_obstructions {signal_low clock_low} {
     foreach box $window {
       lassign $box x0 y0 x1 y1
       if {[$bbox xMin] < $x1 && [$bbox xMax] > $x0 && [$bbox yMin] < $y1 && [$bbox yMax] > $y0} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-            error "notch window: [$inst getName] has signal pins in it"
-          }
-        }
+        error "notch window: [$inst getName] stands in it"
       }
     }
   }
-  set reach [$block getGCellTileSize]
-  set square [list [expr {$cx - $reach}] [expr {$cy - $reach}] [expr {$cx + $reach}] [expr {$cy + $reach}]]
   set tech [ord::get_db_tech]
   set low [[$tech findLayer $signal_low] getRoutingLevel]
   set clock [[$tech findLayer $clock_low] getRoutingLevel]
   set shapes {}
   foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] >= $clock} {
-      continue
-    }
-    foreach box [expr {[$layer getRoutingLevel] == $low ? $window : [list $square]}] {
-      lappend shapes [odb::dbObstruction_create $block $layer {*}$box]
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $low && [$layer getRoutingLevel] < $clock} {
+      foreach box $window {
+        lappend shapes [odb::dbObstruction_create $block $layer {*}$box]
+      }
     }
   }
   puts "notch corner: [llength $shapes] obstructions for the global route"
