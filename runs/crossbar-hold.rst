@@ -50,13 +50,59 @@ The obstruction is the notch, which covers x >= 151.328 um, y >= 123.040 um on e
 
 Not run: the ECO passes, the final stage, GDS, sign-off and the own scripts on this top, so no figure of a routed top of 9b66bda exists. The layout that signed off (``rampion_z2``, and the build from a clean checkout) is of the RTL of 66bbf2b.
 
-What follows
-------------
+The notch corner
+----------------
 
-The router needs the notch's corner kept clear, so that no net is guided round it with its wires at spacing from the corner. One attempt kept a 1 um square in the free corner out of M4 to M7 before the route (58184f6), leaving M2 and M3 open for the pins of the gate cluster's cells under it. From the same global route it converged far more slowly than the route without the square, and it was stopped at its 14th round with 336 violations::
+Every route from that global route stuck at the same spot, so the attempts below looked for the cause there rather than in the router's settings. All ran at 12 threads.
+
+A square kept out of M4 to M7 (58184f6). A 1 um square in the free corner, with M2 and M3 left open for the pins of the gate cluster's cells under it, converged far more slowly than the route without it and was stopped at its 14th round with 336 violations, where the route without it had 15::
 
     15440 3143 2392 542 484 471 470 470 432 423 413 411 369 336
 
-where the route without it had 15 at that round. The square was taken out of the stage again. A first probe of a square on M2 to M7 was stopped before its result, since that square covers cells of the gate cluster. The cause that stands is the two slew buffers' placement at the vertical leg's edge, and the next attempt belongs before the route: a keep-out at the corner from placement on, or a guide that keeps those nets off it. The retry of a48e822 stays in the stage, since it costs nothing on a clean route, but on this top it did not help.
+The square was taken out again.
 
-The slice's detailed route stamp differs from its route since route_detail.tcl changed after it ran, so the runs after that were started with ``make -o build/rampion_slice/5_2_route.sha256``. The change leaves the slice's branch as it was (8 threads, 64 rounds, no retry on a clean route), and the slice's route was not run again to show it.
+The notch's spacing. The notch is one obstruction on every layer, and a wide one, so the kit's spacing table on M4 and M5 asks 72 nm of a wire beside it where a wire beside a narrow shape needs 24 nm; the three violations of the first routes were a wire 40 nm under the notch's lower edge and a line end and a wire 45 and 56 nm from its left edge. ``flow/notch_tracks.tcl`` covers the M4 and M5 tracks inside that distance, 0.9 um along each edge from the corner, with narrow obstructions one wire wide, and the line ends that meet an edge with a narrow strip across the tracks, during the detailed route and the ECO's route only. From the same global route the router then converged sooner, but stuck again from its 29th round, now with 2 shorts on M2 and M3 in the cell-free window at the corner (nets ``_04046_``, ``clknet_leaf_14_clock_hub_tap_3`` and ``net15467``)::
+
+    15161 2832 2018 272 53 28 18 18 5 5 5 5 5 4 4 4 4 4 4 4 4 4 4 4 4 4 3 3 3 2 2 2 2 2 2 ...
+
+The retry of a48e822 on those three nets began at 34 and held 5 from its 4th to its 7th round, and the run was stopped.
+
+Ripping the window's nets. A mend that took the wires of the 64 nets whose guides pass that window, after the same 40 rounds, began at 578, held 8 from its 17th round and 7 from its 30th, and was stopped in its second pass. A probe showed why it could not help: an incremental global route started from a database read from disk holds no usage and rerouted no net whose pins stayed (GRT-0009, rerouting 0 nets), so the 64 nets came back on the same guides.
+
+The cause. The vertical leg's rows end 0.29 um short of the notch's left edge, and the long leg's last full row 0.19 um under its lower edge, so a cell-free strip runs along each notch edge. The nets that run down the one and along the other all turn in the gcells at the corner, and the guides put more of them there than the corner's tracks hold once the notch's spacing is kept. The fix therefore belongs to the global route.
+
+A fresh global route ahead of the detailed route, with the four gcells at the corner obstructed on M3 to M5 and the cell-free window on M2, gave a detailed route with no violation after 21 rounds (40 minutes)::
+
+    15015 2403 1824 216 117 95 93 93 12 12 12 4 4 3 3 3 2 2 1 1 1 0
+
+but that global route was a new one, not the global-route stage's repaired one, and it left an overflow of 79 that it cleared with detours: the repeater chains of long nets in the long leg were guided down to the die's lower edge and out to x = 293 um. The extraction of that route read -148.0 ps setup at SS, -5.0 ps hold at FF and 50 pins over the ECO's 310 ps slew target, the worst at 1,148 ps (a repeater's input at x = 157 to 234 um, y = 56 to 99 um), against -33.2 ps and 4 pins on the layout that signed off. Its first ECO pass was stopped in its slew step, after its clock step had read -140.6 ps.
+
+The obstruction of those gcells therefore moved into the global-route stage, where the repairs see it. A first try obstructed M3 to M7 there, and the stage's timing repair began at -144.6 ps (80 ps margin), against -74.6 ps without it, since the clock root's net crosses those gcells to the gate cluster on the clock layers; it was stopped. A region adjustment of the same gcells was tried before that and stopped after its first global route, which read about 131,000 more resources on every layer than the stage without it and an overflow of 54, a result not explained. The stage now obstructs the gcells on M3 to M5 only, and the window on M2, and takes the obstructions away before it writes its database.
+
+Obstructing the four gcells on M3 to M5 in the stage (be6772c) read an overflow of 86 after its first global route, which took 10 min 40 s against 1 min 3 s, since those gcells hold the pins of the gate cluster's cells; its electrical repair had not finished its first table row after 44 minutes, where the whole stage had taken 43, and it was stopped. A probe of the first global route alone from the tree stage's database read no overflow in 1 min 34 s with nothing obstructed and no overflow in 2 min 34 s with only the cell-free window (0.29 um left of the corner, 0.19 um under it and 0.3 um along each notch edge) obstructed on M2 to M5. The stage now obstructs that window alone, on the signal layers below the clock layers.
+
+That stage (flow of 8183082, 2,506 s) gave:
+
+============== ============== ============== ============= ================================================
+global route   setup WNS (ps) setup TNS (ps) hold WNS (ps) notes
+============== ============== ============== ============= ================================================
+without window -46.5          -1,691.7       -4.7          the stage of 66bbf2b, above
+with window    -14.3          -154.7         -3.5          no overflow in its first global route (3 min 37
+                                                           s); 1,683 slew buffers, 911 resizes and 150
+                                                           buffers for setup, 1,400 hold buffers
+============== ============== ============== ============= ================================================
+
+Its detailed route (1,242 s for the stage) had no violation after 7 rounds::
+
+    14062 2325 1981 48 12 12 0
+
+The first ECO pass's reading of its extraction (``reports/eco_in_summary.txt``) is::
+
+    setup_wns_ss_ps -51.7
+    hold_wns_ss_ps -6.8
+    hold_wns_ff_ps -2.6
+    slew_over_310_ss 0
+
+against -33.2, -1.7, -3.6 and 4 on the layout that signed off, where the two ECO passes took setup to +2.9 ps. That pass was started and stopped by the end of the session, so the ECO passes, the final stage, GDS, sign-off and the own scripts have not run on this layout, and whether the ECO passes close the 51.7 ps is not known. The layout picture in the README is still that of the layout that signed off.
+
+The slice's global and detailed route stamps differ from its routes since route_global.tcl, route_detail.tcl and flow/notch_tracks.tcl changed after they ran, so the runs after that were started with ``make -o build/rampion_slice/5_1_grt.sha256 -o build/rampion_slice/5_2_route.sha256``. The new procedures find no notch in the slice and return nothing there. The change leaves the slice's branch as it was (8 threads, 64 rounds, no retry on a clean route), and the slice's route was not run again to show it.

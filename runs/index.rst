@@ -454,13 +454,37 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
    * - top-line-hold
      - top
      - 9b66bda (crossbar hold on the snoop's line), detailed route at 47e5fb6 and a48e822
-     - detailed route, stopped with 3 violations after 40 rounds and 7 after 17 rounds of its retry; a second route with a keep-out at the inside corner stopped at 336 after 14 rounds; no ECO, final or sign-off
+     - detailed route, stopped with 3 violations after 40 rounds and 7 after 17 rounds of its retry; a second route with a keep-out at the inside corner stopped at 336 after 14 rounds; with the M4 and M5 tracks beside the notch covered, 2 after 40 rounds, 5 after its retry and 7 after a mend of the corner's nets; no ECO, final or sign-off
      - 24,943 synthesized
      - +3.9
      - 0.0
      - -7.9
      - 0
      - 3
+     - 152,539
+     - `crossbar-hold`_
+   * - top-notch-fresh
+     - top
+     - c4db574 (a fresh global route ahead of the detailed route, with the notch corner's gcells obstructed)
+     - first ECO pass, stopped in its slew step; extraction of the route -148.0 ps setup at SS, -5.0 ps hold at FF, 50 pins over 310 ps
+     - 24,943 synthesized
+     - -148.0
+     -
+     - -5.0
+     - 79
+     - 0
+     - 152,539
+     - `crossbar-hold`_
+   * - top-notch-window
+     - top
+     - 8183082 (the notch corner's cell-free window obstructed in the global-route stage)
+     - detailed route, no violation after 7 rounds; extraction -51.7 ps setup at SS, -2.6 ps hold at FF, no pin over 310 ps; the first ECO pass stopped by the end of the session
+     - 24,943 synthesized
+     - -14.3
+     - -154.7
+     - -3.5
+     - 0
+     - 0
      - 152,539
      - `crossbar-hold`_
 
