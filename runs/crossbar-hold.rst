@@ -106,3 +106,19 @@ The first ECO pass's reading of its extraction (``reports/eco_in_summary.txt``) 
 against -33.2, -1.7, -3.6 and 4 on the layout that signed off, where the two ECO passes took setup to +2.9 ps. That pass was started and stopped by the end of the session, so the ECO passes, the final stage, GDS, sign-off and the own scripts have not run on this layout, and whether the ECO passes close the 51.7 ps is not known. The layout picture in the README is still that of the layout that signed off.
 
 The slice's global and detailed route stamps differ from its routes since route_global.tcl, route_detail.tcl and flow/notch_tracks.tcl changed after they ran, so the runs after that were started with ``make -o build/rampion_slice/5_1_grt.sha256 -o build/rampion_slice/5_2_route.sha256``. The new procedures find no notch in the slice and return nothing there. The change leaves the slice's branch as it was (8 threads, 64 rounds, no retry on a clean route), and the slice's route was not run again to show it.
+
+The ECO stage
+-------------
+
+The first ECO pass ran from that route at the ECO settings of 8183082. Its clock trim brought every hub and memory chain but three within 3 ps of the window's middle (537.5 ps at SS without derate): hub_9 stayed at 560.2 ps (571.0 routed), hub_10 at 555.6 ps (579.9) and hub_13 at 557.3 ps (557.3), where the tree stage had trimmed them to 536.1, 537.8 and 538 ps. The chains' cells swap flavours only while setup at SS keeps its worst before the trim. A probe of each single swap one flavour faster on the routed database, before any trim, moved the means of hub_9, hub_10, hub_13 and hub_3 by 3 to 8 ps each; on hub_9 and hub_10 each swap kept setup at -51.7 ps, and on hub_13 each took it below that floor (-53.8 to -57.6 ps). Why the trim left hub_9 and hub_10 where it did was not read further. Setup at SS read -50.5 ps after the trim, hold -1.1 ps at SS and +0.8 ps at FF.
+
+Of the 495 endpoints that missed setup at SS on the routed extraction, 87 were still under the ECO's 5 ps target after the trim, and the setup step's sizing left two of them, beyond its reach of 40 ps: ``slice_free_min[23]`` at -50.5 ps and ``slice_free_min[17]`` at -40.8 ps, the slices' copies of the free-slot minimum. Each sits at the end of a repeater chain from ``u_control.cfg_free_min`` whose weakest stages drive long wires (a BUFx3 in SLVT 128.4 ps into 10.0 fF, a BUFx2 in SLVT 117.2 ps into 9.4 fF, at SS). A probe that ran the step's own sizing on those two endpoints with no limit mended both by three resizes (AND2x2 to AND2x4, BUFx2 to BUFx6f and BUFx5 to BUFx12f, all SLVT), to +10.7 and +15.3 ps. The ECO settings now take misses up to 60 ps.
+
+With that reach the pass stops in its second setup round, on an assertion in OpenSTA's edge table::
+
+    stl_vector.h:1149: ... std::vector<sta::TableBlock<sta::Edge>*> ... Assertion '__n < this->size()' failed.
+    Signal 6 received
+
+It stopped so three times at the same point, each after the same 40 edits of the first round (2,348 s and 2,490 s at 12 threads; 2,481 s with every delay and arrival invalidated at the start of each round of edits, which therefore does not mend it). A pass with one timing thread made the same first 31 edits and was about three times slower, so it was stopped there. The pass at the reach of 40 went through its second round with the same first-round edits on the other endpoints, and was stopped later for the change of reach. A new session that applied the first round's 40 resizes to the routed database, without the trial swaps, timed the second round's first 36 endpoints without the assertion. The fault therefore lies in the state that the first round's trial swaps leave behind, most likely on the two slice_free_min chains, whose trials are the only difference from the pass that went through; it is not found yet.
+
+Not run: the two ECO passes to their end, the final stage, GDS, sign-off and the own scripts on this top. The top of 9b66bda has no closed layout, and the layout that signed off is of the RTL of 66bbf2b.

@@ -487,6 +487,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `crossbar-hold`_
+   * - top-notch-eco
+     - top
+     - the flow of fda1643 with the ECO's setup reach of 60 ps, committed with this row
+     - first ECO pass, stopped three times in its second setup round on an OpenSTA assertion; clock trim -50.5 ps setup at SS, -1.1 ps hold at SS, +0.8 ps at FF; no final or sign-off
+     - 24,943 synthesized
+     - -50.5
+     -
+     - +0.8
+     - 0
+     - 0
+     - 152,539
+     - `crossbar-hold`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

@@ -36,8 +36,11 @@ set eco_strip_layers {M2 M3 M4}
 # path until it keeps eco_setup_target, which covers the reroute of the resized cells' nets. on the
 # routed top of d3b610a (rampion_x) one path from u_slice6 to the buffer unit read -30.8 ps after
 # routing (+21.0 ps was the worst at global route) through an AND4x1 and an AND5x1 that each drove
-# 10 to 15 fF of wire; their x2 sizes alone took it to +37.9 ps
-set eco_setup_reach 40
+# 10 to 15 fF of wire; their x2 sizes alone took it to +37.9 ps. on the routed top of 9b66bda two
+# copies of the free-slot minimum into the slices (slice_free_min) read -50.5 and -40.8 ps after the
+# clock trim, each at the end of a repeater chain whose weakest stages drove long wires; a probe with
+# no limit mended both by three resizes (+10.7 and +15.3 ps), so misses up to 60 ps are taken
+set eco_setup_reach 60
 set eco_setup_target 5
 set eco_setup_rounds 3
 

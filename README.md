@@ -8,7 +8,7 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 ## Status
 
-The design is not signed off at this commit. The crossbar's ordering hold now waits only for a stuck local request to the snoop's own line, with lreq closed while it waits (9b66bda). Before that change a stream of local requests into one slice, or a local head waiting on a locked set, held every host snoop for as long as it lasted. The change is in the top's RTL. On it the bench passes (all 12 runs, 17 of 17 items, the crossings run now ending with the snoop hold cases, which fail on the crossbar before the change), and so do the mutant draw (26 of 30, 18 of 20 in control logic), coverage (100% of lines and branches), the survivor proofs and both protocol models. The slice is unchanged. It was built again from an empty `build/` and sign-off's whole run on it says SIGNOFF PASS with 28 checks, its figures equal to the recorded run's. The top was laid out again from synthesis, and its detailed route stuck with 2 or 3 violations at the L's inside corner. There the notch, a wide obstruction, asks 72 nm of the wires beside it on M4 and M5, and the nets that run along the cell-free strips beside its two edges all turn. The flow now covers the M4 and M5 tracks inside that distance near the corner for the detailed route (`flow/notch_tracks.tcl`) and obstructs the corner's cell-free window on M2 to M5 while the global-route stage runs. A detailed route from a fresh global route with the corner obstructed had no violation, but that global route was not the stage's repaired one and its detours cost -148.0 ps of setup at SS, so it was not taken further. With the window obstructed in the global-route stage, the top's global route reads -14.3 ps setup at SS (against -46.5 ps without it), and its detailed route has no violation after 7 rounds; its extraction reads -51.7 ps setup at SS and -2.6 ps hold at FF ahead of the ECO passes, which have not run on it. No closed top of this RTL exists, and sign-off and the own scripts have not run on one (runs/crossbar-hold). The top's figures below are those of the layout of the RTL before the change, unless a row says otherwise.
+The design is not signed off at this commit. The crossbar's ordering hold now waits only for a stuck local request to the snoop's own line, with lreq closed while it waits (9b66bda). Before that change a stream of local requests into one slice, or a local head waiting on a locked set, held every host snoop for as long as it lasted. The change is in the top's RTL. On it the bench passes (all 12 runs, 17 of 17 items, the crossings run now ending with the snoop hold cases, which fail on the crossbar before the change), and so do the mutant draw (26 of 30, 18 of 20 in control logic), coverage (100% of lines and branches), the survivor proofs and both protocol models. The slice is unchanged. It was built again from an empty `build/` and sign-off's whole run on it says SIGNOFF PASS with 28 checks, its figures equal to the recorded run's. The top was laid out again from synthesis, and its detailed route stuck with 2 or 3 violations at the L's inside corner. There the notch, a wide obstruction, asks 72 nm of the wires beside it on M4 and M5, and the nets that run along the cell-free strips beside its two edges all turn. The flow now covers the M4 and M5 tracks inside that distance near the corner for the detailed route (`flow/notch_tracks.tcl`) and obstructs the corner's cell-free window on M2 to M5 while the global-route stage runs. A detailed route from a fresh global route with the corner obstructed had no violation, but that global route was not the stage's repaired one and its detours cost -148.0 ps of setup at SS, so it was not taken further. With the window obstructed in the global-route stage, the top's global route reads -14.3 ps setup at SS (against -46.5 ps without it), and its detailed route has no violation after 7 rounds; its extraction reads -51.7 ps setup at SS and -2.6 ps hold at FF. The first ECO pass's clock trim takes setup to -50.5 ps, and its sizing now reaches misses of up to 60 ps, since the two worst endpoints (the slices' copies of the free-slot minimum, at the end of long repeater chains) lay beyond the earlier 40 ps; a probe mended both by three resizes. With that reach the pass stops in its second setup round on an assertion in OpenSTA's edge table (signal 6), three times at the same point, after the first round's trial swaps; the cause is not found yet. No closed top of this RTL exists, and sign-off and the own scripts have not run on one (runs/crossbar-hold, The ECO stage). `make top-eco` at this commit therefore stops in the ECO stage. The top's figures below are those of the layout of the RTL before the change, unless a row says otherwise.
 
 Before that change (66bbf2b), the design was signed off as the requirements count it: `make signoff`, run from a clean checkout with an empty `build/`, gives SIGNOFF PASS at both levels (slice 27 checks, top 30) and every one of the project's own scripts passes (runs/clean-build). That build rebuilt both levels byte for byte as the layouts that sign-off had passed stage by stage (slice 07aa640, top `rampion_z2`), apart from the dates that the GDS and SPEF writers stamp, and every figure of its top run equals the recorded run's. It ran as two invocations of make into one folder, since the first was stopped by the end of a session; the second went on at the first stage whose output was missing.
 
@@ -68,7 +68,7 @@ The project's own scripts on the flow's final netlists and extractions of `rampi
 
 Open against the requirements, each with its figure in `signoff/pending` or here:
 
-* the top of the current RTL: its route with the current flow has no violation, but its ECO passes have not run on it and its extraction reads -51.7 ps setup at SS (row `top_layout` in `signoff/pending`), so it has no final database, GDS or sign-off run, and the hand-off set is that of the layout before;
+* the top of the current RTL: its route with the current flow has no violation, but its ECO stage stops on an OpenSTA assertion in its second setup round, after a clock trim that leaves -50.5 ps setup at SS (row `top_layout` in `signoff/pending`), so it has no final database, GDS or sign-off run, and the hand-off set is that of the layout before;
 * the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um, and the wider trunk strips, which make the L 721.9 x 548.6 um against about 660 x 530 um; the top, 24,424 synthesized cells against 14,000;
 * the locked cell limits of both levels (44,000 and 28,000) are twice the requirements' estimates (22,000 and 14,000), and the locked drop limits (2% at the top, 1% in the slice) are stricter than the requirements' 3% per rail; the figures above are held to the requirements' estimates and to the locked drop limits.
 
