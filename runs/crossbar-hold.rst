@@ -119,6 +119,6 @@ With that reach the pass stops in its second setup round, on an assertion in Ope
     stl_vector.h:1149: ... std::vector<sta::TableBlock<sta::Edge>*> ... Assertion '__n < this->size()' failed.
     Signal 6 received
 
-It stopped so three times at the same point, each after the same 40 edits of the first round (2,348 s and 2,490 s at 12 threads; 2,481 s with every delay and arrival invalidated at the start of each round of edits, which therefore does not mend it). A pass with one timing thread made the same first 31 edits and was about three times slower, so it was stopped there. The pass at the reach of 40 went through its second round with the same first-round edits on the other endpoints, and was stopped later for the change of reach. A new session that applied the first round's 40 resizes to the routed database, without the trial swaps, timed the second round's first 36 endpoints without the assertion. The fault therefore lies in the state that the first round's trial swaps leave behind, most likely on the two slice_free_min chains, whose trials are the only difference from the pass that went through; it is not found yet.
+It stopped so three times at the same point, each after the same 40 edits of the first round (2,348 s and 2,490 s at 12 threads; 2,481 s with every delay and arrival invalidated at the start of each round of edits, which therefore does not mend it). A pass with one timing thread made the same first 31 edits and was about three times slower, so it was stopped there. The pass at the reach of 40 went through its second round with the same first-round edits on the other endpoints, and was stopped later for the change of reach. A new session that applied the first round's 40 resizes to the routed database, without the trial swaps, timed the second round's first 36 endpoints without the assertion. A second new session ran the first round's sizing on the two slice_free_min endpoints alone, with every trial swap, and then walked the second round's paths with their timing queries but no swaps: it met no assertion on the first endpoint, and was stopped on the second after 10 minutes. The fault therefore lies in the state that the first round's trial swaps leave behind, most likely on the two slice_free_min chains, whose trials are the only difference from the pass that went through, and it may need a swap in the second round to show; it is not found yet.
 
 Not run: the two ECO passes to their end, the final stage, GDS, sign-off and the own scripts on this top. The top of 9b66bda has no closed layout, and the layout that signed off is of the RTL of 66bbf2b.
