@@ -54,12 +54,17 @@ proc slew_pins {file} {
   return $names
 }
 
-proc setup_slack {pin {relation -through}} {
-  set slack 1e30
-  foreach path [find_timing_paths $relation $pin -path_delay max -scenes SS -group_path_count 1] {
-    set slack [expr {min($slack, 1e12 * [$path slack])}]
-  }
-  return $slack
+# slack at a pin is read from the timing graph (ps), not by a path search through it. on the routed
+# top of 9b66bda the setup step's second round stopped on an assertion in OpenSTA's edge table four
+# times, once with the graph built afresh ahead of the round; its trials then searched the paths
+# through a pin after each swap, a part of OpenSTA that no other step uses so often, and a stack
+# sampled in that round stood in that search. the pin's slack is the worst of every path through
+# it, and it is read ten times faster: over 755 pins of the routed slice's worst paths it gave the
+# path search's setup within 0.5 ps, and hold within 10 ps either way on 28 of them, which the hold
+# step's path search then judges. setup is the worst over both corners, the slow one's wherever a
+# path misses
+proc setup_slack {pin} {
+  get_property $pin slack_max
 }
 
 proc pin_location {iterm} {
@@ -123,14 +128,20 @@ proc repeater_location {net driver} {
 }
 
 proc hold_slack {pin} {
-  global corners
-  set slack 1e30
-  foreach corner $corners {
-    foreach path [find_timing_paths -through $pin -path_delay min -scenes $corner -group_path_count 1] {
-      set slack [expr {min($slack, 1e12 * [$path slack])}]
-    }
+  get_property $pin slack_min
+}
+
+# the endpoints under eco_setup_target at SS, worst first, as pins and slacks (ps). a path search
+# frees the paths of the one before, so a step that searches again while it walks these takes them
+# as a list first
+proc setup_misses {} {
+  global eco_setup_target
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $eco_setup_target] {
+    lappend misses [$path pin] [expr {1e12 * [$path slack]}]
   }
-  return $slack
+  return $misses
 }
 
 # the same function in a larger size or a faster flavour with the same pins, smallest step first
@@ -333,9 +344,8 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
 set faster {}
 for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
   set ends {}
-  foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $eco_setup_target] {
-    dict set ends [get_full_name [$path pin]] [list [$path pin] [expr {1e12 * [$path slack]}]]
+  foreach {end_pin slack} [setup_misses] {
+    dict set ends [get_full_name $end_pin] [list $end_pin $slack]
   }
   puts "eco setup round $round: [dict size $ends] endpoints under $eco_setup_target ps"
   set edits 0
@@ -358,7 +368,7 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
       }
     }
     foreach output_pin $stages {
-      set now [setup_slack $end_pin -to]
+      set now [setup_slack $end_pin]
       if {$now >= $eco_setup_target} {
         break
       }
@@ -400,7 +410,7 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
       set best_slack $now
       foreach candidate [dict get $faster $original] {
         replace_cell [$output_pin instance] $candidate
-        set trial [setup_slack $end_pin -to]
+        set trial [setup_slack $end_pin]
         if {$trial < $best_slack + 0.5 || [hold_slack $output_pin] < $eco_hold_margin} {
           continue
         }
@@ -438,11 +448,8 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
 # step measures nothing here; the extraction after the route does. hold at the stage's output keeps
 # eco_split_hold_floor at both corners, since the repeater delays the short paths through it too
 set splits 0
-foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $eco_setup_target] {
-  set end_pin [$path pin]
+foreach {end_pin slack} [setup_misses] {
   set end_name [get_full_name $end_pin]
-  set slack [expr {1e12 * [$path slack]}]
   if {$slack < -$eco_setup_reach} {
     continue
   }
@@ -521,10 +528,8 @@ foreach pin [all_registers -clock_pins] {
   }
 }
 set skews {}
-foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $eco_setup_target] {
-  set end_name [get_full_name [$path pin]]
-  set slack [expr {1e12 * [$path slack]}]
+foreach {end_pin slack} [setup_misses] {
+  set end_name [get_full_name $end_pin]
   set iterm [find_iterm $end_name]
   if {$slack < -$eco_setup_reach || $iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
     continue
@@ -567,7 +572,7 @@ foreach path [find_timing_paths -path_delay max -scenes SS -sort_by_slack -group
   }
   set cell_name [$buffer getName]
   $clock_net setSigType CLOCK
-  set after [setup_slack [get_pins $end_name] -to]
+  set after [setup_slack [get_pins $end_name]]
   set launched [min_setup $launches]
   set hold [min_hold $inputs]
   set clock_pin [get_pins [$clock_iterm getName]]
