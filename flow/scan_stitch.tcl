@@ -113,7 +113,10 @@ proc stitch {flops index} {
   }
 }
 
-# scan flops by clock port; the first stage of a synchronizer is the wrapper's meta register
+# scan flops by clock port; the first stage of a synchronizer is the wrapper's meta register. the
+# database keeps a bit's brackets escaped (meta\[7\]), which the pattern takes too: without the
+# backslashes it found 6 of the 68 first stages of the routed top of f9c7720, and one chain of
+# that top ended on u_control.u_config_sync.meta[7], whose output then reached scan_out[32]
 set domains {}
 set first_stages {}
 foreach inst [$block getInsts] {
@@ -125,7 +128,7 @@ foreach inst [$block getInsts] {
     error "scan stitch: no clock port found behind [$inst getName]"
   }
   dict lappend domains $port $inst
-  if {[regexp {\.meta(\[\d+\])?(\$_DFF\w*)?$} [$inst getName]]} {
+  if {[regexp {\.meta(\\?\[\d+\\?\])?(\$_DFF\w*)?$} [$inst getName]]} {
     lappend first_stages $inst
   }
 }
