@@ -119,6 +119,65 @@ With that reach the pass stops in its second setup round, on an assertion in Ope
     stl_vector.h:1149: ... std::vector<sta::TableBlock<sta::Edge>*> ... Assertion '__n < this->size()' failed.
     Signal 6 received
 
-It stopped so three times at the same point, each after the same 40 edits of the first round (2,348 s and 2,490 s at 12 threads; 2,481 s with every delay and arrival invalidated at the start of each round of edits, which therefore does not mend it). A pass with one timing thread made the same first 31 edits and was about three times slower, so it was stopped there. The pass at the reach of 40 went through its second round with the same first-round edits on the other endpoints, and was stopped later for the change of reach. A new session that applied the first round's 40 resizes to the routed database, without the trial swaps, timed the second round's first 36 endpoints without the assertion. A second new session ran the first round's sizing on the two slice_free_min endpoints alone, with every trial swap, and then walked the second round's paths with their timing queries but no swaps: it met no assertion on the first endpoint, and was stopped on the second after 10 minutes. The fault therefore lies in the state that the first round's trial swaps leave behind, most likely on the two slice_free_min chains, whose trials are the only difference from the pass that went through, and it may need a swap in the second round to show; it is not found yet.
+It stopped so three times at the same point, each after the same 40 edits of the first round (2,348 s and 2,490 s at 12 threads; 2,481 s with every delay and arrival invalidated at the start of each round of edits, which therefore does not mend it). A pass with one timing thread made the same first 31 edits and was about three times slower, so it was stopped there. The pass at the reach of 40 went through its second round with the same first-round edits on the other endpoints, and was stopped later for the change of reach. A new session that applied the first round's 40 resizes to the routed database, without the trial swaps, timed the second round's first 36 endpoints without the assertion. A second new session ran the first round's sizing on the two slice_free_min endpoints alone, with every trial swap, and then walked the second round's paths with their timing queries but no swaps: it met no assertion on the first endpoint, and was stopped on the second after 10 minutes. A fourth run, at the same reach from a build folder laid anew (below), built the timing graph afresh from the database ahead of each setup round, with the extraction read again, and stopped at the same point, after the same 40 edits (2,609 s). The fault is therefore not in a graph that the first round's swaps leave behind. A stack sampled during that round stood in OpenSTA's filtered search (``Search::findFilteredArrivals``), the path search through a pin that the step's trials ran after each swap, to read the endpoint's slack, the hold at the swapped cell's output and the setup of its feeders; the stack of the stop itself shows no names.
 
-Not run: the two ECO passes to their end, the final stage, GDS, sign-off and the own scripts on this top. The top of 9b66bda has no closed layout, and the layout that signed off is of the RTL of 66bbf2b.
+Slack read at the pin
+---------------------
+
+The build folder was laid anew for this run, and every stage before the ECO stage was built again from it at the committed flow: the slice to its views (2,049 s at 8 threads), then the top. The slice's whole sign-off run (``signoff run signoff/rampion_slice.toml -j 4``, not recorded) says SIGNOFF PASS with 28 checks, its record group 20 of 20 equal to the recorded run. Every top stage repeated the figures above: placement +3.9 ps and -7.9 ps, tree -16.5 ps and +5.5 ps, global route -14.3 ps (2,645 s), the detailed route's counts round for round (``14062 2325 1981 48 12 12 0``, 1,230 s) and the extraction's -51.7 ps, -6.8 ps, -2.6 ps and no pin over 310 ps.
+
+The ECO stage (f9c7720) now reads a pin's slack from the timing graph (``get_property`` ``slack_max`` and ``slack_min``) where it searched the paths through the pin. A probe on the routed slice compared the two over the 755 driver and load pins of its 60 worst setup paths and 60 worst hold paths: setup agreed within 0.5 ps on every pin, and hold on all but 28, which differed by up to 10 ps either way; the hold step, which follows, still finds its endpoints by a path search. The pin's slack took 4.9 s over those pins against 52.5 s for the search. The same probe showed that a path search frees the paths of the search before it, so the split and skew steps, which walked the path ends of one search while searching again, now take the misses as a list first.
+
+With it both passes ran to their end, each with no violation after its reroute:
+
+=============== ======== ============================================================= ============== ============= =============
+pass            time (s) edits                                                         setup SS (ps)  hold SS (ps)  hold FF (ps)
+=============== ======== ============================================================= ============== ============= =============
+routed, in                                                                             -51.7          -6.8          -2.6
+first           1,947    70 chain swaps; 40 resizes in the first setup round, none in  -16.8          +4.8          +4.7
+                         the second (38 endpoints); 23 skew cells; 5 hold cells; 150
+                         nets rerouted
+second          1,526    7 chain swaps; 39 resizes in the first round, none in the     -7.8           +5.3          +5.6
+                         second (33 endpoints); 10 skew cells; 7 hold cells; 145 nets
+                         rerouted
+=============== ======== ============================================================= ============== ============= =============
+
+The slices' copies of the free-slot minimum, beyond the earlier reach, close in the first pass: ``slice_free_min[23]`` reads +2.5 ps and ``slice_free_min[17]`` +6.6 ps on its extraction.
+
+What is left
+------------
+
+Every one of the 8 endpoints that still miss setup after the second pass is launched by one register, ``u_egress.g_staging[1].u_staging.head_valid``, the staging merge's head valid, and captured in ``u_egress.done_queue``; the worst is ``done_queue[178]`` at -7.8 ps. On the routed database its path took 798 ps from the launch clock pin to the capture, every gate on it in SLVT already; its largest steps, 92.9 to 104.6 ps, were the gates behind a BUFx24 driving 31.7 fF, a BUFx12f driving 33.2 fF and a BUFx12f driving 38.8 fF. The second setup round of each pass found no faster size or flavour for the endpoints left, and the skew step leaves their capture registers alone, since a delay cell would take them past the latest core_clk arrival.
+
+The same paths hold the clock trim. Of the hub chains, hub_9 (643 registers, among them ``done_queue[178]``) stays at a mean of 560.7 ps at SS without derate and hub_10 (284 registers) at 556.0 ps, against the window's middle of 537.5 ps, where the tree stage had trimmed them to 536.1 and 537.8 ps; routed, they read 571.0 and 579.9 ps. Each single swap of their chains one flavour faster, tried on the routed database, moves the chain's mean (with derate) by 3.3 to 9.9 ps and keeps setup at its worst (-51.7 ps), but the trim keeps setup at its worst before it, and an earlier capture at hub_9 or hub_10 costs the head-valid paths as much as it moves: the first pass's trim went on until those paths reached that floor (the worst setup into hub_9 was -40.9 ps and into hub_10 -27.3 ps before it, and the trim moved their means 10.8 and 24.3 ps), and the second pass's could not move either chain at all. Hub_13 (23 registers) ends at 549.7 ps. Hub_9's sinks spread over 12.3 ps with derate on the routed database, so some of them lie over the window's 560 ps.
+
+At that register, after the second pass and read at its pins, setup at its D input is +105.8 ps, at its scan input +571.9 ps, hold on the paths it launches +29.2 ps and at its scan input +25.3 ps. An earlier clock at that one register, by up to about 24 ps with the 5 ps hold margin kept, would take those paths to about +16 ps and leave the hub chains room to trim. The ECO stage has no step that makes a clock earlier, and none was tried.
+
+Final stage and sign-off
+------------------------
+
+The final stage and GDS ran on the second pass's database (picture ``runs/top-line-hold-final.png``: cell pins, M6 and M7). Sign-off's whole run on it (``signoff run signoff/rampion.toml -j 12``, not recorded) is not a pass. Three groups fail:
+
+* slack: setup at SS in func misses by 7.8 ps, ``head_valid`` to ``done_queue[178]``, 8 of 13,350 endpoints, 36.0 ps in all; 35 of its 36 items pass, hold among them;
+* clocks (20 of 22): one register clock pin, ``u_reset.u_link_sync.meta``, reads 82.2 ps of slew at TT in both modes against 60. The tree stage hung it directly on an upper net of the link_clk tree (``clknet_2_1_0_link_clk``, driven by a BUFx12f at x = 147.6, y = 121.1 um, with the register at x = 108.4, y = 86.3 um, among 13 loads that are leaf buffers and the register files' clock buffers). Why the tree stage left it there is not read yet;
+* crossings (11 of 12): the config synchronizer's first stage ``u_control.u_config_sync.meta[7]`` ends scan chain 32, so its output reaches ``scan_out[32]`` as well as the second stage. The scan stitch keeps first stages from ending a chain, but its name pattern did not take a bit's escaped brackets in the database (``meta\[7\]``) and found 6 of the top's 68 first stages. The pattern is mended in the commit after f9c7720 and has not run: it changes the placement stage of both levels (the slice has no synchronizer, so its chains should not change).
+
+Its record group fails too (19 of 21), as it must on a new layout that the run does not record: 24,922 synthesized cells and 781,190 um of wire against the 24,424 and 850,904 um recorded for ``rampion_z2``. Every other group passes (26 in all, SIGNOFF FAIL): lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, macros, placement, grid, routing, power (249.1 mW), ir (VDD 1.53%, VSS 1.54%, against the locked 2%), drc (on 803 of the die's 4,015 windows; 276,319 markers lie in 20 rules that it does not judge), lvs, corners, parasitics, electrical, sdc, constrained, exceptions, levels and goals. Its worst hold is +5.3 ps.
+
+The project's own scripts on the same netlists and extractions:
+
+============== ==================================================================================
+script         result
+============== ==================================================================================
+flat timing    fails func at SS (setup -7.8 ps, the same path); func at FF and shift at SS and FF pass
+clock table    fails at SS on three targets: core_clk 515.9 to 565.3 ps without derate against 515
+               to 560, the derated skew over core_clk sinks 116.9 ps against 100 (17.0 ps credited
+               at the shared stage), and the port registers 30.7 ps from their mean against 30;
+               each slice 31.3 ps inside (42.6 ps with derate) and every FF target pass
+cell share     passes: 12.0% SLVT over the top and its eight slices (top 8.3%, slice 12.7%), 73.2%
+               of the L
+============== ==================================================================================
+
+The scan flush, the four-state run, the view share, the bad-input runs, the top's views and the hand-off set were not run on this top. The top of 9b66bda therefore has a final layout and GDS, but no closed one: the layout that signed off is still ``rampion_z2``, of the RTL of 66bbf2b.
+
+What the next layout needs, from these readings and not yet tried: an earlier clock at ``head_valid`` alone (the ECO stage has no such step) or a placement that shortens its fan-out's wires, after which the hub chains can be trimmed; the link synchronizer's register on a leaf of its own; and the scan stitch as mended, which takes the top from placement again.

@@ -499,6 +499,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `crossbar-hold`_
+   * - top-line-hold-final
+     - top
+     - f9c7720 (slack read at the pin in the ECO stage), from an empty ``build/``
+     - both ECO passes (no violation after each reroute), final, GDS, sign-off's whole run (not recorded; fails slack, clocks and crossings), flat timing, clock table and cell share
+     - 24,943 synthesized
+     - -7.8
+     - -36.0
+     - +5.6
+     - 0
+     - 0
+     - 152,539
+     - `crossbar-hold`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

@@ -8,7 +8,7 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 ## Status
 
-The design is not signed off at this commit. The crossbar's ordering hold now waits only for a stuck local request to the snoop's own line, with lreq closed while it waits (9b66bda). Before that change a stream of local requests into one slice, or a local head waiting on a locked set, held every host snoop for as long as it lasted. The change is in the top's RTL. On it the bench passes (all 12 runs, 17 of 17 items, the crossings run now ending with the snoop hold cases, which fail on the crossbar before the change), and so do the mutant draw (26 of 30, 18 of 20 in control logic), coverage (100% of lines and branches), the survivor proofs and both protocol models. The slice is unchanged. It was built again from an empty `build/` and sign-off's whole run on it says SIGNOFF PASS with 28 checks, its figures equal to the recorded run's. The top was laid out again from synthesis, and its detailed route stuck with 2 or 3 violations at the L's inside corner. There the notch, a wide obstruction, asks 72 nm of the wires beside it on M4 and M5, and the nets that run along the cell-free strips beside its two edges all turn. The flow now covers the M4 and M5 tracks inside that distance near the corner for the detailed route (`flow/notch_tracks.tcl`) and obstructs the corner's cell-free window on M2 to M5 while the global-route stage runs. A detailed route from a fresh global route with the corner obstructed had no violation, but that global route was not the stage's repaired one and its detours cost -148.0 ps of setup at SS, so it was not taken further. With the window obstructed in the global-route stage, the top's global route reads -14.3 ps setup at SS (against -46.5 ps without it), and its detailed route has no violation after 7 rounds; its extraction reads -51.7 ps setup at SS and -2.6 ps hold at FF. The first ECO pass's clock trim takes setup to -50.5 ps, and its sizing now reaches misses of up to 60 ps, since the two worst endpoints (the slices' copies of the free-slot minimum, at the end of long repeater chains) lay beyond the earlier 40 ps; a probe mended both by three resizes. With that reach the pass stops in its second setup round on an assertion in OpenSTA's edge table (signal 6), three times at the same point, after the first round's trial swaps; the cause is not found yet. No closed top of this RTL exists, and sign-off and the own scripts have not run on one (runs/crossbar-hold, The ECO stage). `make top-eco` at this commit therefore stops in the ECO stage. The top's figures below are those of the layout of the RTL before the change, unless a row says otherwise.
+The design is not signed off at this commit. The crossbar's ordering hold now waits only for a stuck local request to the snoop's own line, with lreq closed while it waits (9b66bda). Before that change a stream of local requests into one slice, or a local head waiting on a locked set, held every host snoop for as long as it lasted. The change is in the top's RTL. On it the bench passes (all 12 runs, 17 of 17 items, the crossings run now ending with the snoop hold cases, which fail on the crossbar before the change), and so do the mutant draw (26 of 30, 18 of 20 in control logic), coverage (100% of lines and branches), the survivor proofs and both protocol models. The slice is unchanged. It was built again from an empty `build/` and sign-off's whole run on it says SIGNOFF PASS with 28 checks, its figures equal to the recorded run's. The top was laid out again from synthesis with the flow of f9c7720, which obstructs the cell-free window at the L's inside corner while the global-route stage runs and covers the M4 and M5 tracks beside the notch for the detailed route (`flow/notch_tracks.tcl`), since the notch, a wide obstruction, asks 72 nm of the wires beside it there. Its detailed route has no violation after 7 rounds, and neither has the reroute of either ECO pass. The ECO stage reads slack at a pin from the timing graph; with path searches through pins in its place it stopped on an assertion in OpenSTA's edge table. After its two passes the top misses setup at SS by 7.8 ps on 8 endpoints, every one launched by the staging merge's head valid (`u_egress.g_staging[1].u_staging.head_valid`) on wire-bound paths into `u_egress.done_queue`; hold is +5.3 ps at SS and +5.6 ps at FF. The hub chains that clock those registers stay late (hub_9 at a mean of 560.7 ps at SS without derate, hub_10 at 556.0 ps), since an earlier capture there costs the same paths, so the clock table at SS misses the window (core_clk 515.9 to 565.3 ps against 515 to 560), the derated skew over core_clk sinks (116.9 ps against 100) and the port registers' spread (30.7 ps from their mean against 30). Sign-off's whole run on that layout (not recorded) says SIGNOFF FAIL: slack fails, on those paths; clocks, since one link_clk synchronizer's register clock pin reads 82.2 ps of slew at TT against 60; crossings, since the config synchronizer's first stage `meta[7]` ends a scan chain, since the scan stitch's name pattern missed a bit's escaped brackets (mended in 8640ac5, which changes the placement stage and has not run); and the record of figures, which holds those of the layout before. The other 26 groups pass ( with ir at VDD 1.53% and VSS 1.54% and drc on 803 of 4,015 windows), and so does the SLVT share (12.0%); flat timing fails func at SS on the same paths (runs/crossbar-hold, What is left; Final stage and sign-off). The last layout that finished sign-off is `rampion_z2`, of the RTL of 66bbf2b, which has the bug. The top's figures below are those of the layout of the RTL before the change, unless a row says otherwise.
 
 Before that change (66bbf2b), the design was signed off as the requirements count it: `make signoff`, run from a clean checkout with an empty `build/`, gives SIGNOFF PASS at both levels (slice 27 checks, top 30) and every one of the project's own scripts passes (runs/clean-build). That build rebuilt both levels byte for byte as the layouts that sign-off had passed stage by stage (slice 07aa640, top `rampion_z2`), apart from the dates that the GDS and SPEF writers stamp, and every figure of its top run equals the recorded run's. It ran as two invocations of make into one folder, since the first was stopped by the end of a session; the second went on at the first stage whose output was missing.
 
@@ -31,12 +31,12 @@ Four RTL changes were made after the freeze, each with the run that called for i
 |---|---|---|---|
 | core_clk / link_clk / apb_clk | 1.125 GHz / 1.0 GHz / 100 MHz | constrained at 888.8 / 1000 / 10000 ps in both levels' SDC | both levels' SDC, 6c0e3ef |
 | slice WNS at SS (5% OCV, scan, uncertainty) | 0 | +20.3 ps setup, +11.2 ps hold at FF, on the extracted layout (sign-off) | slice sign-off, 07aa640 |
-| top WNS at SS | 0 | +2.9 ps setup at SS (u_control.config_changed to the enable register of slice gate 1), hold +15.3 ps at SS and +5.1 ps at FF; flat timing +2.9 ps setup, +14.4 ps hold at SS and +5.1 ps at FF in func, +15.3 and +5.1 ps hold in shift (sign-off's slack group passes in the whole run, 36 of 36) | sign-off and flat timing on `rampion_z2` (layout of 3635503, second ECO pass of a4e9c24), runs/top-closure |
+| top WNS at SS | 0 | +2.9 ps setup at SS (u_control.config_changed to the enable register of slice gate 1), hold +15.3 ps at SS and +5.1 ps at FF; flat timing +2.9 ps setup, +14.4 ps hold at SS and +5.1 ps at FF in func, +15.3 and +5.1 ps hold in shift (sign-off's slack group passes in the whole run, 36 of 36); the top of 9b66bda (flow of f9c7720) misses by 7.8 ps at SS on 8 endpoints, hold +5.3 ps at SS and +5.6 ps at FF | sign-off and flat timing on `rampion_z2` (layout of 3635503, second ECO pass of a4e9c24), runs/top-closure; runs/crossbar-hold |
 | slice clock tree | within 45 ps inside the slice | insertion 160.1 ps at SS, skew 22.9 ps, clock slew 35.0 ps at TT (sign-off's figures) | slice sign-off, 07aa640 |
-| core_clk sinks | 515 to 560 ps at SS without derate; skew at most 80 ps in a slice and 100 ps over all core_clk sinks with the 5% derate | 528.0 to 555.6 ps late (hub 529.1 to 546.0 ps), 31.3 ps inside each slice (42.6 ps with derate), port registers 7.6 ps from their mean; derated skew over all sinks 95.7 ps at SS and 97.1 ps at FF, with 17.8 ps credited at the shared trunk stage (the routed top of d3b610a, without that stage, read 104.4 ps at SS) | clock table on `rampion_z2`, runs/top-closure |
+| core_clk sinks | 515 to 560 ps at SS without derate; skew at most 80 ps in a slice and 100 ps over all core_clk sinks with the 5% derate | 528.0 to 555.6 ps late (hub 529.1 to 546.0 ps), 31.3 ps inside each slice (42.6 ps with derate), port registers 7.6 ps from their mean; derated skew over all sinks 95.7 ps at SS and 97.1 ps at FF, with 17.8 ps credited at the shared trunk stage (the routed top of d3b610a, without that stage, read 104.4 ps at SS); the top of 9b66bda (flow of f9c7720) 515.9 to 565.3 ps, derated skew 116.9 ps at SS, each slice 31.3 ps inside | clock table on `rampion_z2`, runs/top-closure; clock table on the top of 9b66bda, runs/crossbar-hold |
 | link_clk insertion | at most 350 ps | 132.2 to 163.3 ps at SS (clock table on `rampion_z2`) | runs/top-closure |
 | global route overflow | none | slice 0; top of d3b610a 0, of b662599 0 (`rampion_y`) and of 3635503 0 (`rampion_z`, `rampion_z2`); top of 9b66bda with the current flow 0 | runs/top-closure, runs/crossbar-hold |
-| detailed route | no violations | slice none; top of 3635503 none after 32 iterations and none after each ECO pass, where sign-off's routing, lvs and drc (803 of 4,015 windows) pass (`rampion_z2`); top of 9b66bda with the current flow none after 7 rounds, before any ECO pass | runs/top-closure, runs/crossbar-hold |
+| detailed route | no violations | slice none; top of 3635503 none after 32 iterations and none after each ECO pass, where sign-off's routing, lvs and drc (803 of 4,015 windows) pass (`rampion_z2`); top of 9b66bda with the flow of f9c7720 none after 7 rounds and none after each ECO pass, where sign-off's routing, lvs and drc (803 of 4,015 windows) pass | runs/top-closure, runs/crossbar-hold |
 | slice cells (estimate) | 22,000 | 25,486 synthesized at REQ_DEPTH 8 (28,931 synthesized at 16), 27,036 placed cells on the routed layout | runs/slice-size, slice sign-off |
 | top cells (estimate) | 14,000 | 24,424 synthesized (sign-off's figure), counting the 21 macro and slice instances as one cell each; 24,943 in the flow's synthesis report at 9b66bda (24,445 by that report for the RTL before) | sign-off's whole run on `rampion_z2` and on the clean build; runs/crossbar-hold |
 | macros | 29 | 29 (16 x 256x128, 8 x 256x64, 5 x 64x64) | top synthesis, 62390d2 |
@@ -68,7 +68,7 @@ The project's own scripts on the flow's final netlists and extractions of `rampi
 
 Open against the requirements, each with its figure in `signoff/pending` or here:
 
-* the top of the current RTL: its route with the current flow has no violation, but its ECO stage stops on an OpenSTA assertion in its second setup round, after a clock trim that leaves -50.5 ps setup at SS (row `top_layout` in `signoff/pending`), so it has no final database, GDS or sign-off run, and the hand-off set is that of the layout before;
+* the top of the current RTL (row `top_layout` in `signoff/pending`): its final layout of f9c7720 misses setup at SS by 7.8 ps on the staging merge's head-valid paths, leaves hub_9 and hub_10 late (core_clk to 565.3 ps, derated skew 116.9 ps), has one link_clk register's clock slew at 82.2 ps at TT and ends a scan chain on a synchronizer's first stage, so it is not signed off, and the hand-off set is that of the layout before;
 * the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um, and the wider trunk strips, which make the L 721.9 x 548.6 um against about 660 x 530 um; the top, 24,424 synthesized cells against 14,000;
 * the locked cell limits of both levels (44,000 and 28,000) are twice the requirements' estimates (22,000 and 14,000), and the locked drop limits (2% at the top, 1% in the slice) are stricter than the requirements' 3% per rail; the figures above are held to the requirements' estimates and to the locked drop limits.
 
