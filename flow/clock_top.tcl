@@ -511,25 +511,30 @@ clock_tree_synthesis -clk_nets [concat $taps [list [$link_net getName] [$apb_net
   -apply_ndr none
 
 # the tree builder hangs a few registers on the nets between its levels, well ahead of the
-# leaves, so they move to the nearest leaf
+# leaves, so they move to the nearest leaf. this holds for the link_clk and apb_clk trees as for the
+# hub's: on the routed top of f9c7720 the link reset synchronizer's first stage hung on an upper
+# link_clk net, 74 um from its BUFx12f driver, and read 82.2 ps of clock slew at TT
+set early_taps {}
 dict for {key chain} $chains {
   if {[string match hub_* $key]} {
-    set tap [dict get $chain tail]
-    set early {}
-    set leaves [leaf_nets $tap]
-    foreach net [tree_nets $tap] {
-      if {$net in $leaves} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [is_register [$iterm getInst]]} {
-          lappend early $iterm
-        }
+    lappend early_taps [dict get $chain tail]
+  }
+}
+foreach tap [concat $early_taps [list $link_net $apb_net]] {
+  set early {}
+  set leaves [leaf_nets $tap]
+  foreach net [tree_nets $tap] {
+    if {$net in $leaves} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [is_register [$iterm getInst]]} {
+        lappend early $iterm
       }
     }
-    if {[llength $early] > 0} {
-      hang_on_leaf $early $tap
-    }
+  }
+  if {[llength $early] > 0} {
+    hang_on_leaf $early $tap
   }
 }
 
