@@ -8,7 +8,7 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 ## Status
 
-The design is not signed off at this commit. The crossbar's ordering hold now waits only for a stuck local request to the snoop's own line, with lreq closed while it waits (9b66bda). Before that change a stream of local requests into one slice, or a local head waiting on a locked set, held every host snoop for as long as it lasted. The change is in the top's RTL. On it the bench passes (all 12 runs, 17 of 17 items, the crossings run now ending with the snoop hold cases, which fail on the crossbar before the change), and so do the mutant draw (26 of 30, 18 of 20 in control logic), coverage (100% of lines and branches), the survivor proofs and both protocol models. The slice is unchanged. It was built again from an empty `build/` and sign-off's whole run on it says SIGNOFF PASS with 28 checks, its figures equal to the recorded run's. The top was laid out again from synthesis with the flow of f9c7720, which obstructs the cell-free window at the L's inside corner while the global-route stage runs and covers the M4 and M5 tracks beside the notch for the detailed route (`flow/notch_tracks.tcl`), since the notch, a wide obstruction, asks 72 nm of the wires beside it there. Its detailed route has no violation after 7 rounds, and neither has the reroute of either ECO pass. The ECO stage reads slack at a pin from the timing graph; with path searches through pins in its place it stopped on an assertion in OpenSTA's edge table. After its two passes the top misses setup at SS by 7.8 ps on 8 endpoints, every one launched by the staging merge's head valid (`u_egress.g_staging[1].u_staging.head_valid`) on wire-bound paths into `u_egress.done_queue`; hold is +5.3 ps at SS and +5.6 ps at FF. The hub chains that clock those registers stay late (hub_9 at a mean of 560.7 ps at SS without derate, hub_10 at 556.0 ps), since an earlier capture there costs the same paths, so the clock table at SS misses the window (core_clk 515.9 to 565.3 ps against 515 to 560), the derated skew over core_clk sinks (116.9 ps against 100) and the port registers' spread (30.7 ps from their mean against 30). Sign-off's whole run on that layout (not recorded) says SIGNOFF FAIL: slack fails, on those paths; clocks, since one link_clk synchronizer's register clock pin reads 82.2 ps of slew at TT against 60; crossings, since the config synchronizer's first stage `meta[7]` ends a scan chain, since the scan stitch's name pattern missed a bit's escaped brackets (mended in 8640ac5, which changes the placement stage and has not run); and the record of figures, which holds those of the layout before. The other 26 groups pass ( with ir at VDD 1.53% and VSS 1.54% and drc on 803 of 4,015 windows), and so does the SLVT share (12.0%); flat timing fails func at SS on the same paths (runs/crossbar-hold, What is left; Final stage and sign-off). The last layout that finished sign-off is `rampion_z2`, of the RTL of 66bbf2b, which has the bug. The top's figures below are those of the layout of the RTL before the change, unless a row says otherwise.
+The design is not signed off at this commit. The crossbar's ordering hold now waits only for a stuck local request to the snoop's own line, with lreq closed while it waits (9b66bda). Before that change a stream of local requests into one slice, or a local head waiting on a locked set, held every host snoop for as long as it lasted. The change is in the top's RTL. On it the bench passes (all 12 runs, 17 of 17 items, the crossings run now ending with the snoop hold cases, which fail on the crossbar before the change), and so do the mutant draw (26 of 30, 18 of 20 in control logic), coverage (100% of lines and branches), the survivor proofs and both protocol models. The slice is unchanged. It was built again from an empty `build/` and sign-off's whole run on it says SIGNOFF PASS with 28 checks, its figures equal to the recorded run's. The top was laid out again from synthesis with the flow of f9c7720, which obstructs the cell-free window at the L's inside corner while the global-route stage runs and covers the M4 and M5 tracks beside the notch for the detailed route (`flow/notch_tracks.tcl`), since the notch, a wide obstruction, asks 72 nm of the wires beside it there. Its detailed route has no violation after 7 rounds, and neither has the reroute of either ECO pass. The ECO stage reads slack at a pin from the timing graph; with path searches through pins in its place it stopped on an assertion in OpenSTA's edge table. After its two passes the top misses setup at SS by 7.8 ps on 8 endpoints, every one launched by the staging merge's head valid (`u_egress.g_staging[1].u_staging.head_valid`) on wire-bound paths into `u_egress.done_queue`; hold is +5.3 ps at SS and +5.6 ps at FF. The hub chains that clock those registers stay late (hub_9 at a mean of 560.7 ps at SS without derate, hub_10 at 556.0 ps), since an earlier capture there costs the same paths, so the clock table at SS misses the window (core_clk 515.9 to 565.3 ps against 515 to 560), the derated skew over core_clk sinks (116.9 ps against 100) and the port registers' spread (30.7 ps from their mean against 30). Sign-off's whole run on that layout (not recorded) says SIGNOFF FAIL: slack fails, on those paths; clocks, since one link_clk synchronizer's register clock pin, which the tree builder hung on an upper net, reads 82.2 ps of slew at TT against 60 (the tree stage now moves it to a leaf, not yet routed); crossings, since the config synchronizer's first stage `meta[7]` ends a scan chain, since the scan stitch's name pattern missed a bit's escaped brackets (mended in 8640ac5, which changes the placement stage and has not run); and the record of figures, which holds those of the layout before. The other 26 groups pass ( with ir at VDD 1.53% and VSS 1.54% and drc on 803 of 4,015 windows), and so does the SLVT share (12.0%); flat timing fails func at SS on the same paths (runs/crossbar-hold, What is left; Final stage and sign-off). The last layout that finished sign-off is `rampion_z2`, of the RTL of 66bbf2b, which has the bug. The top's figures below are those of the layout of the RTL before the change, unless a row says otherwise.
 
 Before that change (66bbf2b), the design was signed off as the requirements count it: `make signoff`, run from a clean checkout with an empty `build/`, gives SIGNOFF PASS at both levels (slice 27 checks, top 30) and every one of the project's own scripts passes (runs/clean-build). That build rebuilt both levels byte for byte as the layouts that sign-off had passed stage by stage (slice 07aa640, top `rampion_z2`), apart from the dates that the GDS and SPEF writers stamp, and every figure of its top run equals the recorded run's. It ran as two invocations of make into one folder, since the first was stopped by the end of a session; the second went on at the first stage whose output was missing.
 
