@@ -159,7 +159,7 @@ Final stage and sign-off
 The final stage and GDS ran on the second pass's database (picture ``runs/top-line-hold-final.png``: cell pins, M6 and M7). Sign-off's whole run on it (``signoff run signoff/rampion.toml -j 12``, not recorded) is not a pass. Three groups fail:
 
 * slack: setup at SS in func misses by 7.8 ps, ``head_valid`` to ``done_queue[178]``, 8 of 13,350 endpoints, 36.0 ps in all; 35 of its 36 items pass, hold among them;
-* clocks (20 of 22): one register clock pin, ``u_reset.u_link_sync.meta``, reads 82.2 ps of slew at TT in both modes against 60. The tree stage hung it directly on an upper net of the link_clk tree (``clknet_2_1_0_link_clk``, driven by a BUFx12f at x = 147.6, y = 121.1 um, with the register at x = 108.4, y = 86.3 um, among 13 loads that are leaf buffers and the register files' clock buffers). The tree stage moved registers off the nets between the tree builder's levels in the hub's trees alone. It now does so in the link_clk and apb_clk trees too (the commit after 8640ac5). That tree stage, run alone from this top's placement, moved this register alone, onto the leaf ``clknet_leaf_36_link_clk`` 55.7 um from its driver, with the stage's figures otherwise unchanged (-16.5 ps setup at SS, +5.5 ps hold at FF); its clock slew after routing is not known, and if it stays over 60 ps at TT the register needs a driver of its own beside it, as the register files' link clock pins have;
+* clocks (20 of 22): one register clock pin, ``u_reset.u_link_sync.meta``, reads 82.2 ps of slew at TT in both modes against 60. The tree stage hung it directly on an upper net of the link_clk tree (``clknet_2_1_0_link_clk``, driven by a BUFx12f at x = 147.6, y = 121.1 um, with the register at x = 108.4, y = 86.3 um, among 13 loads that are leaf buffers and the register files' clock buffers). The tree stage moved registers off the nets between the tree builder's levels in the hub's trees alone. It now does so in the link_clk and apb_clk trees too (4201320). That tree stage, run alone from this top's placement, moved this register alone, onto the leaf ``clknet_leaf_36_link_clk`` 55.7 um from its driver, with the stage's figures otherwise unchanged (-16.5 ps setup at SS, +5.5 ps hold at FF); its clock slew after routing is not known, and if it stays over 60 ps at TT the register needs a driver of its own beside it, as the register files' link clock pins have;
 * crossings (11 of 12): the config synchronizer's first stage ``u_control.u_config_sync.meta[7]`` ends scan chain 32, so its output reaches ``scan_out[32]`` as well as the second stage. The scan stitch keeps first stages from ending a chain, but its name pattern did not take a bit's escaped brackets in the database (``meta\[7\]``) and found 6 of the top's 68 first stages. The pattern is mended in the commit after f9c7720 and has not run: it changes the placement stage of both levels (the slice has no synchronizer, so its chains should not change).
 
 Its record group fails too (19 of 21), as it must on a new layout that the run does not record: 24,922 synthesized cells and 781,190 um of wire against the 24,424 and 850,904 um recorded for ``rampion_z2``. Every other group passes (26 in all, SIGNOFF FAIL): lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, macros, placement, grid, routing, power (249.1 mW), ir (VDD 1.53%, VSS 1.54%, against the locked 2%), drc (on 803 of the die's 4,015 windows; 276,319 markers lie in 20 rules that it does not judge), lvs, corners, parasitics, electrical, sdc, constrained, exceptions, levels and goals. Its worst hold is +5.3 ps.
