@@ -225,18 +225,36 @@ proc nearest_leaf_of {pin leaves} {
   return $best
 }
 
-# a clock pin joins the leaf net whose driver stands nearest
+# a clock pin joins the leaf net whose driver stands nearest. where that driver stands further than
+# clock_leaf_reach from the pin, the pin gets a driver of its own of the leaf driver's master, fed
+# from the leaf driver's input net and standing at the pin, so that it keeps the leaf's number of
+# stages: the tree stage of 4201320 moved the link reset synchronizer's first stage onto a link_clk
+# leaf 55.7 um from its driver, where a leaf of 62 um had broken the clock slew limit at TT
 proc hang_on_leaf {pins tap} {
+  global clock_leaf_reach
   set leaves [leaf_nets $tap]
   if {[llength $leaves] == 0} {
     error "clock: no leaf nets below [$tap getName]"
   }
+  set index 0
   foreach pin $pins {
-    set best [nearest_leaf_of $pin $leaves]
+    lassign [nearest_leaf_of $pin $leaves] distance leaf leaf_driver
     $pin disconnect
-    $pin connect [lindex $best 1]
-    puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
-      [[lindex $best 1] getName] [lindex $best 0]]
+    if {$distance <= $clock_leaf_reach} {
+      $pin connect $leaf
+      puts [format "clock: %s/%s on %s, %.1f um from its driver" [[$pin getInst] getName] [[$pin getMTerm] getName] \
+        [$leaf getName] $distance]
+      continue
+    }
+    set name [$tap getName]_own_$index
+    set driver [new_buffer clkbuf_$name [[$leaf_driver getMaster] getName] {*}[micron_point $pin]]
+    [$driver findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    set net [new_net clknet_$name]
+    [$driver findITerm Y] connect $net
+    $pin connect $net
+    puts [format "clock: %s/%s on %s of its own beside it, %.1f um from %s" [[$pin getInst] getName] \
+      [[$pin getMTerm] getName] [$driver getName] $distance [$leaf_driver getName]]
+    incr index
   }
 }
 
