@@ -145,8 +145,11 @@ proc setup_misses {} {
 }
 
 # the same function in a larger size or a faster flavour with the same pins, smallest step first
-proc faster_masters {master} {
+proc faster_masters {master {bars ""}} {
   global eco_flavours dont_use
+  if {$bars eq ""} {
+    set bars $dont_use
+  }
   set name [$master getName]
   if {![regexp {^(\w+?)x(\d+)f?_ASAP7_75t_(\w+)$} $name -> base size flavour]} {
     return {}
@@ -167,7 +170,7 @@ proc faster_masters {master} {
         continue
       }
       set barred [expr {[get_lib_cells -quiet */$other_name] eq ""}]
-      foreach pattern $dont_use {
+      foreach pattern $bars {
         if {[string match $pattern $other_name]} {
           set barred 1
         }
@@ -180,12 +183,29 @@ proc faster_masters {master} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] {lindex $entry 2}]
 }
 
+# the worst slack of a corner (ps) by a path search. once a session has created and destroyed cells,
+# OpenSTA's running worst slack can keep a value that no path has: on the routed slice, after a
+# clock driver was tried at one register and taken out again, it read -264.1 ps while the worst
+# path read -8.4 ps, and no pin's slack was under -100 ps
+proc worst_slack {scene kind} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $kind -scenes $scene -sort_by_slack -group_path_count 1] {
+    set slack [expr {1e12 * [$path slack]}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "eco: no $kind path at $scene"
+  }
+  return $worst
+}
+
 proc eco_summary {stage} {
   global out eco_slew_limit eco_name
-  set lines [list [format "setup_wns_ss_ps %.1f" [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]]]
+  set lines [list [format "setup_wns_ss_ps %.1f" [worst_slack SS max]]]
   foreach corner {SS FF} {
-    lappend lines [format "hold_wns_[string tolower $corner]_ps %.1f" \
-      [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+    lappend lines [format "hold_wns_[string tolower $corner]_ps %.1f" [worst_slack $corner min]]
   }
   lappend lines "slew_over_${eco_slew_limit}_ss [llength [slew_pins $out/reports/${eco_name}_${stage}_slew.rpt]]"
   set handle [open $out/reports/${eco_name}_${stage}_summary.txt w]
@@ -494,11 +514,7 @@ foreach {end_pin slack} [setup_misses] {
 }
 puts "eco setup: $splits repeaters on wire-bound stages"
 
-# setup by skew: a register whose input still misses after the sizing, by at most eco_setup_reach,
-# gets a delay cell ahead of its clock pin. the cell stays only where the endpoint gains, every path
-# that the register launches keeps eco_setup_target and hold at its inputs keeps the margin. on the
-# routed top a register at the die edge captured 122 ps earlier than the memory that fed it, behind
-# gates that were already of the fastest flavour. the trunk and the slices' pins stay as they are
+# the worst setup and hold over a set of pins (ps)
 proc min_setup {pins} {
   set slack 1e30
   foreach pin $pins {
@@ -513,6 +529,181 @@ proc min_hold {pins} {
   }
   return $slack
 }
+
+# setup at the launch: where the worst path of a miss still under eco_setup_target, by at most
+# eco_setup_reach, starts at a register, that register takes a faster size or flavour of its own scan
+# flop, and where the miss remains, a clock driver of its own (eco_launch_cell) beside it, fed from
+# the input net of its leaf driver, so that it launches up to a leaf stage earlier. on the routed top
+# of 9b66bda eight done_queue bits missed by 7.8 ps after both passes, every one launched by the
+# same staging head_valid register in another hub, whose own input had 105.8 ps of setup and whose
+# outputs had 25.3 ps of hold to spare; the hubs that held done_queue could not be trimmed to the
+# window's middle without costing those paths. a change stays only where the endpoint gains, setup
+# at the register's inputs keeps min(eco_setup_target, its value before), hold on its outputs keeps
+# the margin at both corners, and, for the driver, the register's early arrival stays no earlier
+# than the earliest of its clock before the step, so that neither the window nor the skew grows.
+# the driver's two nets have no extraction in this session (the feed net's new branch counts as no
+# wire), so the extraction after the route measures it, and the next pass can take it out
+set clock_earliest {}
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_min_rise]
+  foreach clock [get_property $pin clocks] {
+    set clock_name [get_name $clock]
+    if {![dict exists $clock_earliest $clock_name] || $arrival < [dict get $clock_earliest $clock_name]} {
+      dict set clock_earliest $clock_name $arrival
+    }
+  }
+}
+# a register's clock pin, and its outputs and other inputs as timing pins
+proc register_pins {inst} {
+  set clock_iterm NULL
+  set outputs {}
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set direction [[$iterm getMTerm] getIoType]
+    if {[$net getSigType] eq "CLOCK" && $direction eq "INPUT"} {
+      set clock_iterm $iterm
+    } elseif {$direction eq "OUTPUT"} {
+      lappend outputs [get_pins [$iterm getName]]
+    } elseif {$direction eq "INPUT"} {
+      lappend inputs [get_pins [$iterm getName]]
+    }
+  }
+  return [list $clock_iterm $outputs $inputs]
+}
+set register_bars [lsearch -all -inline -not -exact $dont_use SDF*]
+set launch_master [[ord::get_db] findMaster $eco_launch_cell]
+if {$launch_master eq "NULL"} {
+  error "eco launch: no master $eco_launch_cell"
+}
+set launches 0
+set launch_seen {}
+foreach {end_pin slack} [setup_misses] {
+  set end_name [get_full_name $end_pin]
+  if {$slack < -$eco_setup_reach} {
+    continue
+  }
+  set worst [[lindex [find_timing_paths -to $end_pin -path_delay max -scenes SS -sort_by_slack -group_path_count 1] 0] path]
+  set start [[$worst start_path] pin]
+  if {[$start is_top_level_port]} {
+    continue
+  }
+  set iterm [find_iterm [get_full_name $start]]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set inst_name [$inst getName]
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $launch_seen $inst_name]} {
+    continue
+  }
+  dict set launch_seen $inst_name 1
+  lassign [register_pins $inst] clock_iterm outputs inputs
+  if {$clock_iterm eq "NULL" || [llength $outputs] == 0} {
+    continue
+  }
+  set input_floor [expr {min([min_setup $inputs], $eco_setup_target)}]
+  set now [setup_slack $end_pin]
+
+  # a faster size or flavour of the register itself
+  set original [[$inst getMaster] getName]
+  set best ""
+  set best_slack $now
+  foreach candidate [faster_masters [$inst getMaster] $register_bars] {
+    replace_cell [get_cells $inst_name] $candidate
+    set trial [setup_slack $end_pin]
+    if {$trial >= $best_slack + 0.5 && [min_hold $outputs] >= $eco_hold_margin && [min_setup $inputs] >= $input_floor - 0.1} {
+      set best $candidate
+      set best_slack $trial
+    }
+  }
+  replace_cell [get_cells $inst_name] [expr {$best eq "" ? $original : $best}]
+  if {$best ne ""} {
+    puts [format "eco launch: %s %s to %s, %s %.1f to %.1f ps" $inst_name $original $best $end_name $now $best_slack]
+    dict set resized $inst_name 1
+    set now $best_slack
+  }
+  if {$now >= $eco_setup_target} {
+    continue
+  }
+
+  # a clock driver of its own from the leaf driver's input net; the pins are taken again, since the
+  # size may have changed
+  set inst [$block findInst $inst_name]
+  lassign [register_pins $inst] clock_iterm outputs inputs
+  set leaf [$clock_iterm getNet]
+  set leaf_driver NULL
+  foreach other [$leaf getITerms] {
+    if {[[$other getMTerm] getIoType] eq "OUTPUT"} {
+      set leaf_driver [$other getInst]
+    }
+  }
+  if {$leaf_driver eq "NULL" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    puts [format "eco launch: %s left at %.1f ps, the clock of %s has no leaf buffer" $end_name $now $inst_name]
+    lappend skipped "launch $end_name"
+    continue
+  }
+  set feed [[$leaf_driver findITerm A] getNet]
+  if {$feed eq "NULL" || [$feed getSigType] ne "CLOCK"} {
+    puts [format "eco launch: %s left at %.1f ps, the leaf buffer of %s has no clock feed" $end_name $now $inst_name]
+    lappend skipped "launch $end_name"
+    continue
+  }
+  set clock_pin [get_pins [$clock_iterm getName]]
+  set earliest 1e30
+  foreach clock [get_property $clock_pin clocks] {
+    set earliest [expr {min($earliest, [dict get $clock_earliest [get_name $clock]])}]
+  }
+  set arrival_before [get_property $clock_pin arrival_min_rise]
+  incr count
+  set cell_name ${eco_name}_launch_$count
+  set driver [odb::dbInst_create $block $launch_master $cell_name]
+  lassign [pin_location $clock_iterm] x y
+  $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $driver setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block ${eco_name}_launch_net_$count]
+  $driven setSigType CLOCK
+  $clock_iterm disconnect
+  $clock_iterm connect $driven
+  foreach mterm [$launch_master getMTerms] {
+    if {[$mterm getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT"} {
+      [$driver findITerm [$mterm getName]] connect $feed
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      [$driver findITerm [$mterm getName]] connect $driven
+    }
+  }
+  set after [setup_slack $end_pin]
+  set hold [min_hold $outputs]
+  set input_setup [min_setup $inputs]
+  set arrival [get_property $clock_pin arrival_min_rise]
+  if {$after < $now + 1 || $hold < $eco_hold_margin || $input_setup < $input_floor - 0.1 || $arrival < $earliest} {
+    $clock_iterm disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $driven
+    $clock_iterm connect $leaf
+    puts [format "eco launch: %s left at %.1f ps, with a driver of its own %.1f ps, hold %.1f ps, input setup %.1f ps, clock %.1f ps (earliest %.1f)" \
+      $end_name $now $after $hold $input_setup $arrival $earliest]
+    lappend skipped "launch $end_name"
+    continue
+  }
+  incr launches
+  puts [format "eco launch: %s drives %s from %s, %s %.1f to %.1f ps, hold %.1f ps, input setup %.1f ps, clock %.1f to %.1f ps" \
+    $eco_launch_cell [$clock_iterm getName] [$feed getName] $end_name $now $after $hold $input_setup \
+    $arrival_before $arrival]
+}
+puts "eco launch: $launches registers with a clock driver of their own"
+
+# setup by skew: a register whose input still misses after the sizing, by at most eco_setup_reach,
+# gets a delay cell ahead of its clock pin. the cell stays only where the endpoint gains, every path
+# that the register launches keeps eco_setup_target and hold at its inputs keeps the margin. on the
+# routed top a register at the die edge captured 122 ps earlier than the memory that fed it, behind
+# gates that were already of the fastest flavour. the trunk and the slices' pins stay as they are
 # the latest late arrival at a register clock pin of each clock before the step. a delay cell must
 # not take its register past it, so that neither a clock's window nor its derated skew grows. the
 # hub's sinks spread over 21.3 ps at SS without derate on rampion_z, and the delay cell adds about

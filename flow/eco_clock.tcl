@@ -26,8 +26,7 @@ proc clock_mean {pins} {
 }
 
 proc worst_slacks {} {
-  list [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}] \
-    [expr {1e12 * min([sta::worst_slack_scene [sta::find_scene SS] min], [sta::worst_slack_scene [sta::find_scene FF] min])}]
+  list [worst_slack SS max] [expr {min([worst_slack SS min], [worst_slack FF min])}]
 }
 
 # the same cell one flavour slower (-1) or faster (+1), or nothing

@@ -63,3 +63,7 @@ set eco_split_slew 100
 set eco_split_span 40
 set eco_split_cell BUFx6f_ASAP7_75t_SL
 set eco_split_hold_floor 20
+
+# a register that launches a miss left after the sizing may take its clock from this driver of its
+# own, fed from its leaf driver's input net; a clock buffer of the tree's flavour with little load
+set eco_launch_cell BUFx4_ASAP7_75t_L
