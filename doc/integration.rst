@@ -1,7 +1,7 @@
 Rampion-SRA integration
 =======================
 
-The chip sees Rampion-SRA as one hard block, ``rampion``, an L-shaped layout that contains the eight hardened set slices (``rampion_slice``, instances ``u_slice0`` to ``u_slice7``), the eight 256x64 buffer banks and the five 64x64 register files. Each slice contains two 256x128 line-state banks. The block takes three clocks and three asynchronous resets, and every port is registered next to its pin. Its ports, messages, registers and reset behaviour are given in the Rampion-SRA interface manual, and its floorplan, clocking and budgets in the Rampion-SRA plan. The figures below come from sign-off's whole run on the routed top ``rampion_z2`` (``signoff run signoff/rampion.toml --record -j 12``, SIGNOFF PASS) and the project's own checks on the same layout, as recorded in the run record Top with the new grid (Second ECO pass). The build from a clean checkout gave the same layout and the same figures (run record Build from a clean checkout). That layout is of the RTL before the crossbar's ordering hold was limited to the snoop's own line (the interface manual, Order and crossings). The top of the current RTL has a final layout with no route violation, but it misses setup at the slow corner by 7.8 ps, its clock table misses the plan's window and skew, and sign-off's whole run on it is not a pass (run record Top laid out again for the crossbar's line hold, Final stage and sign-off), so no hand-off set of the current checkout comes from a signed-off layout, and a set written from ``rampion_z2`` does not hold the current crossbar.
+The chip sees Rampion-SRA as one hard block, ``rampion``, an L-shaped layout that contains the eight hardened set slices (``rampion_slice``, instances ``u_slice0`` to ``u_slice7``), the eight 256x64 buffer banks and the five 64x64 register files. Each slice contains two 256x128 line-state banks. The block takes three clocks and three asynchronous resets, and every port is registered next to its pin. Its ports, messages, registers and reset behaviour are given in the Rampion-SRA interface manual, and its floorplan, clocking and budgets in the Rampion-SRA plan. The figures below come from sign-off's whole run on the routed top ``rampion_z2`` (``signoff run signoff/rampion.toml --record -j 12``, SIGNOFF PASS) and the project's own checks on the same layout, as recorded in the run record Top with the new grid (Second ECO pass). The build from a clean checkout gave the same layout and the same figures (run record Build from a clean checkout). That layout is of the RTL before the crossbar's ordering hold was limited to the snoop's own line (the interface manual, Order and crossings). The top of the current RTL has no closed layout: its last final layout missed setup at the slow corner by 7.8 ps, its clock table missed the plan's window and skew, and sign-off's whole run on it was not a pass (run record Top laid out again for the crossbar's line hold, Final stage and sign-off); a layout from placement with the current flow missed setup by 17.1 ps after both ECO passes, on the response egress's merge (same record, Laid out again from placement), so no hand-off set of the current checkout comes from a signed-off layout, and a set written from ``rampion_z2`` does not hold the current crossbar.
 
 Hand-off set
 ------------

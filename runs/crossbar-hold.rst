@@ -181,3 +181,49 @@ cell share     passes: 12.0% SLVT over the top and its eight slices (top 8.3%, s
 The scan flush, the four-state run, the view share, the bad-input runs, the top's views and the hand-off set were not run on this top. The top of 9b66bda therefore has a final layout and GDS, but no closed one: the layout that signed off is still ``rampion_z2``, of the RTL of 66bbf2b.
 
 What the next layout needs, from these readings and not yet tried: an earlier clock at ``head_valid`` alone (the ECO stage has no such step) or a placement that shortens its fan-out's wires, after which the hub chains can be trimmed; the link synchronizer's register on a leaf (done in the tree stage, not yet routed); and the scan stitch as mended, which takes the top from placement again.
+
+Laid out again from placement
+-----------------------------
+
+The build folder was empty again, so both levels were built anew at 0ef8c34, which carries the scan stitch's mended first-stage pattern (8640ac5), the tree stage's moves off the upper nets (4201320, with a driver of its own for a register that lands beyond the leaf reach, 5f4518f) and the ECO stage's launch step (0ef8c34, below).
+
+The slice took 2,105 s to its views at 8 threads (route 1,466 s). Sign-off's whole run on it (``signoff run signoff/rampion_slice.toml -j 4``, not recorded) says SIGNOFF PASS with 28 checks, its record group 20 of 20 equal to the recorded run (setup +20.3 ps, hold +11.2 ps, 25,486 synthesized cells, 20.5 mW).
+
+============== ======== ============== ============== ============= =============================================
+top stage      time (s) setup WNS (ps) setup TNS (ps) hold WNS (ps) notes
+============== ======== ============== ============== ============= =============================================
+placement      523      +3.9           0.0            -7.9          as before at this stage
+tree           748      -16.5          -126.9         +5.5          ``u_reset.u_link_sync.meta`` on a driver of its
+                                                                    own (``clkbuf_link_clk_own_0``) beside it, 55.7 um
+                                                                    from the nearest link_clk leaf driver
+global route   2,611    -15.7          -232.8         +1.9          no overflow
+detailed route 1,233                                                no violation after 8 rounds (``14541 2315 1780
+                                                                    141 11 8 8 0``)
+extraction     31       -54.7                         -6.0          hold +8.0 ps at SS; 2 pins over 310 ps
+============== ======== ============== ============== ============= =============================================
+
+The launch step
+~~~~~~~~~~~~~~~
+
+The ECO stage now has a step for a miss that the sizing and the repeaters leave (0ef8c34, ``flow/eco.tcl``, setup at the launch). The register that launches the endpoint's worst path first takes a faster size or flavour of its own scan flop, kept only where the endpoint gains at least 0.5 ps, its other inputs keep min(5 ps, their setup before) and its outputs keep 5 ps of hold at both corners. Where the endpoint still misses, the register gets a clock driver of its own (BUFx4 in LVT, the tree's flavour) beside it, fed from its leaf driver's input net, which takes it up to a leaf stage earlier; the driver is kept on the same terms, and only while the register's early clock arrival stays no earlier than the earliest of its clock before the step. The early arrival is the least over both corners, so at FF. In a scratch session on the routed slice, with estimated wire and a target raised to 60 ps, both parts ran, and a driver of its own moved registers 2 to 11 ps earlier. Whether a rejected driver leaves every slack exactly as before was not compared pin by pin (the commit message of 0ef8c34 says more than was read): the session only saw the next trial start from the same figures.
+
+That session also showed that OpenSTA's running worst slack is not safe once cells are created and destroyed in a session: after one driver was tried and taken out it read -264.1 ps, while the worst path read -8.4 ps and no pin's slack was under -100 ps. The ECO stage's summaries and the clock trim's floors now take the worst slack from a path search.
+
+First ECO pass
+~~~~~~~~~~~~~~
+
+The first pass took 7,653 s, four times the last build's, since its sizing rounds had 534, 333 and 197 endpoints under the 5 ps target, where the last build's first pass had 38 in its second round. The clock trim made 44 swaps and brought every hub chain within 3 ps of the window's middle (537.5 ps at SS without derate) except hub_9 (563.8 to 550.3 ps), hub_10 (552.0 to 547.6 ps), hub_3 (543.9 ps) and hub_13 (554.8 ps); it left setup at -51.8 ps. The sizing resized 673 cells over its three rounds (506, 157 and 10), the repeater step found no stage to split, the launch step gave four staging head-valid registers a faster flop (``g_staging[1]`` SDFHx1 in LVT to SDFHx4 in SLVT, ``g_staging[0]``, ``[2]`` and ``[5]`` to SDFHx1 in SLVT) and kept no driver of its own: at ``g_staging[1]`` the endpoint's worst path came from another head-valid register once the flop was faster, so the driver moved nothing there. The skew step placed 5 delay cells, and the hold step mended 35 and then 7 endpoints. 714 cells were added or resized and 1,757 nets routed again, with no violation after the first attempt.
+
+Its extraction reads -16.4 ps setup at SS, hold +7.2 ps at SS and +3.7 ps at FF, and no pin over 310 ps. The worst endpoints are all launched by ``u_egress.g_staging[1].u_staging.head_valid`` again: ``u_egress.message_addr[32]`` at -16.4 ps and the tail entries of stagings 7 and 2 at -7.1 to -11.3 ps. The next miss outside the merge is the gate enable of slice gate 1 from ``u_control.config_changed`` at -6.9 ps. The head-valid register feeds the arbiter's pick, and the pick pops every staging, writes the done queue and loads the message registers, so its fan-out lies across the egress.
+
+Second ECO pass
+~~~~~~~~~~~~~~~
+
+The second pass took 3,578 s. Its clock trim made 15 swaps and brought hub_9 to 540.2 ps, hub_10 to 537.1 ps and hub_13 to 536.8 ps (hub_3 stays at 545.0 ps); setup read -16.3 ps after it, since the trim keeps setup at its worst before the trim, which was the pass's -16.4 ps, so the earlier capture at hub_9 and hub_10 took the margin that the first pass had left on those paths. The sizing resized 14 cells in its first round and none in its second (107 and 95 endpoints under 5 ps). The launch step gave ``u_egress.g_staging[1].u_staging.head_valid`` a clock driver of its own from ``clock_leaf_delay_net_207``, which it timed at ``done_queue[18]`` from -16.2 to -8.4 ps with hold at 15.6 ps (early arrival 289.1 to 286.4 ps, at FF), and ``g_staging[2]``'s head valid took SDFHx4. The skew step placed 14 delay cells and the hold step mended 2 endpoints; 31 cells were added or resized and 67 nets routed again, with no violation.
+
+Its extraction reads -17.1 ps setup at SS, hold +7.1 ps at SS and +1.8 ps at FF, no pin over 310 ps. The worst endpoints are ``done_queue[18]`` (-17.1 ps), ``[98]``, ``[114]``, ``[178]``, ``[82]`` and ``[130]`` (-13.9 ps), all launched by the same head-valid register. The driver's gain was an estimate: its two nets had no extraction in the session, and the feed net's new branch counted as no wire, so the step cannot judge such a driver before the route; how much of the 7.8 ps it kept after extraction was not read. The final stage ran on this database (90 s); the GDS, sign-off, the own scripts and the hand-off set were not run in this session.
+
+What is left
+~~~~~~~~~~~~
+
+The miss is not in the clock trim or the sizing alone: after two passes, the paths from one register into the done queue, the stagings' tails and the message registers still take about 17 ps more than a cycle at SS, and each hub that captures them trades its place in the window for their slack. Not yet tried: placing the egress's staging heads, arbiter and done queue closer together (a region or a placement weight for ``u_egress``), which shortens the pick's fan-out wires; an earlier clock for the stagings' head-valid registers in the tree stage, where the window's floor (515 ps) leaves about 20 ps below the hub's goal and the tree's extraction after routing would time it; and a launch step that judges a driver of its own after its nets are extracted, or that takes every launcher of a miss rather than the worst path's alone (in the first pass, the driver at ``g_staging[1]`` moved nothing because another head valid then launched the endpoint's worst path).

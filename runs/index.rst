@@ -511,6 +511,18 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `crossbar-hold`_
+   * - top-place-launch
+     - top
+     - 0ef8c34 (scan stitch, tree and ECO launch step mended), from an empty ``build/``
+     - both ECO passes (no violation after each reroute), final stage; no GDS or sign-off; -16.4 ps after the first pass
+     - 24,943 synthesized
+     - -17.1
+     -
+     - +1.8
+     - 0
+     - 0
+     - 152,539
+     - `crossbar-hold`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst

@@ -8,7 +8,7 @@ The specification is in `doc/plan.rst` (units, pipeline, floorplan, clocks, rese
 
 ## Status
 
-The design is not signed off at this commit. The crossbar's ordering hold now waits only for a stuck local request to the snoop's own line, with lreq closed while it waits (9b66bda). Before that change a stream of local requests into one slice, or a local head waiting on a locked set, held every host snoop for as long as it lasted. The change is in the top's RTL. On it the bench passes (all 12 runs, 17 of 17 items, the crossings run now ending with the snoop hold cases, which fail on the crossbar before the change), and so do the mutant draw (26 of 30, 18 of 20 in control logic), coverage (100% of lines and branches), the survivor proofs and both protocol models. The slice is unchanged. It was built again from an empty `build/` and sign-off's whole run on it says SIGNOFF PASS with 28 checks, its figures equal to the recorded run's. The top was laid out again from synthesis with the flow of f9c7720, which obstructs the cell-free window at the L's inside corner while the global-route stage runs and covers the M4 and M5 tracks beside the notch for the detailed route (`flow/notch_tracks.tcl`), since the notch, a wide obstruction, asks 72 nm of the wires beside it there. Its detailed route has no violation after 7 rounds, and neither has the reroute of either ECO pass. The ECO stage reads slack at a pin from the timing graph; with path searches through pins in its place it stopped on an assertion in OpenSTA's edge table. After its two passes the top misses setup at SS by 7.8 ps on 8 endpoints, every one launched by the staging merge's head valid (`u_egress.g_staging[1].u_staging.head_valid`) on wire-bound paths into `u_egress.done_queue`; hold is +5.3 ps at SS and +5.6 ps at FF. The hub chains that clock those registers stay late (hub_9 at a mean of 560.7 ps at SS without derate, hub_10 at 556.0 ps), since an earlier capture there costs the same paths, so the clock table at SS misses the window (core_clk 515.9 to 565.3 ps against 515 to 560), the derated skew over core_clk sinks (116.9 ps against 100) and the port registers' spread (30.7 ps from their mean against 30). Sign-off's whole run on that layout (not recorded) says SIGNOFF FAIL: slack fails, on those paths; clocks, since one link_clk synchronizer's register clock pin, which the tree builder hung on an upper net, reads 82.2 ps of slew at TT against 60 (the tree stage now moves it to a leaf, not yet routed); crossings, since the config synchronizer's first stage `meta[7]` ends a scan chain, since the scan stitch's name pattern missed a bit's escaped brackets (mended in 8640ac5, which changes the placement stage and has not run); and the record of figures, which holds those of the layout before. The other 26 groups pass ( with ir at VDD 1.53% and VSS 1.54% and drc on 803 of 4,015 windows), and so does the SLVT share (12.0%); flat timing fails func at SS on the same paths (runs/crossbar-hold, What is left; Final stage and sign-off). The last layout that finished sign-off is `rampion_z2`, of the RTL of 66bbf2b, which has the bug. The top's figures below are those of the layout of the RTL before the change, unless a row says otherwise.
+The design is not signed off at this commit. The crossbar's ordering hold now waits only for a stuck local request to the snoop's own line, with lreq closed while it waits (9b66bda). Before that change a stream of local requests into one slice, or a local head waiting on a locked set, held every host snoop for as long as it lasted. The change is in the top's RTL. On it the bench passes (all 12 runs, 17 of 17 items, the crossings run now ending with the snoop hold cases, which fail on the crossbar before the change), and so do the mutant draw (26 of 30, 18 of 20 in control logic), coverage (100% of lines and branches), the survivor proofs and both protocol models. The slice is unchanged. It was built again from an empty `build/` and sign-off's whole run on it says SIGNOFF PASS with 28 checks, its figures equal to the recorded run's. The top's last final layout, of the flow of f9c7720, missed setup at SS by 7.8 ps on 8 endpoints launched by the staging merge's head valid (`u_egress.g_staging[1].u_staging.head_valid`), left hub_9 and hub_10 late so that the clock table at SS missed the window (core_clk to 565.3 ps against 560) and the derated skew (116.9 ps against 100), hung one link_clk synchronizer register on an upper tree net (82.2 ps of clock slew at TT against 60) and ended a scan chain on a synchronizer's first stage; sign-off's whole run on it (not recorded) said SIGNOFF FAIL on slack, clocks, crossings and record, with the other 26 groups passing (runs/crossbar-hold, Final stage and sign-off). The flow now mends the last three: the scan stitch finds every first stage (8640ac5), and the tree stage moves registers off the upper nets of every tree, giving one a driver of its own where the nearest leaf driver is beyond the leaf reach (4201320, 5f4518f). The ECO stage gained a launch step, which gives the register that launches a remaining miss a faster flop or a clock driver of its own (0ef8c34). The top was laid out again from placement at 0ef8c34, from an empty `build/` (the slice again signs off, 28 checks, record equal): placement +3.9 ps, tree -16.5 ps with the link synchronizer's register on its own driver, global route -15.7 ps with no overflow, detailed route with no violation, extraction -54.7 ps. Its first ECO pass (7,653 s) left -16.4 ps setup at SS, hold +7.2 ps at SS and +3.7 ps at FF, with hub_9 at 550.3 ps and hub_10 at 547.6 ps; every worst endpoint is again launched by the same head-valid register, whose fan-out (the pick, every staging's pop, the done queue and the message registers) lies across the egress (runs/crossbar-hold, Laid out again from placement). Its second pass (3,578 s) trimmed hub_9 and hub_10 to 540.2 and 537.1 ps and gave that register a clock driver of its own, and left -17.1 ps setup at SS (the done queue, same register), hold +7.1 ps at SS and +1.8 ps at FF, with no route violation. The final stage ran on it; the GDS, sign-off, the own scripts and the hand-off set were not run on this layout. The last layout that finished sign-off is `rampion_z2`, of the RTL of 66bbf2b, which has the bug. The top's figures below are those of the layout of the RTL before the change, unless a row says otherwise.
 
 Before that change (66bbf2b), the design was signed off as the requirements count it: `make signoff`, run from a clean checkout with an empty `build/`, gives SIGNOFF PASS at both levels (slice 27 checks, top 30) and every one of the project's own scripts passes (runs/clean-build). That build rebuilt both levels byte for byte as the layouts that sign-off had passed stage by stage (slice 07aa640, top `rampion_z2`), apart from the dates that the GDS and SPEF writers stamp, and every figure of its top run equals the recorded run's. It ran as two invocations of make into one folder, since the first was stopped by the end of a session; the second went on at the first stage whose output was missing.
 
@@ -31,7 +31,7 @@ Four RTL changes were made after the freeze, each with the run that called for i
 |---|---|---|---|
 | core_clk / link_clk / apb_clk | 1.125 GHz / 1.0 GHz / 100 MHz | constrained at 888.8 / 1000 / 10000 ps in both levels' SDC | both levels' SDC, 6c0e3ef |
 | slice WNS at SS (5% OCV, scan, uncertainty) | 0 | +20.3 ps setup, +11.2 ps hold at FF, on the extracted layout (sign-off) | slice sign-off, 07aa640 |
-| top WNS at SS | 0 | +2.9 ps setup at SS (u_control.config_changed to the enable register of slice gate 1), hold +15.3 ps at SS and +5.1 ps at FF; flat timing +2.9 ps setup, +14.4 ps hold at SS and +5.1 ps at FF in func, +15.3 and +5.1 ps hold in shift (sign-off's slack group passes in the whole run, 36 of 36); the top of 9b66bda (flow of f9c7720) misses by 7.8 ps at SS on 8 endpoints, hold +5.3 ps at SS and +5.6 ps at FF | sign-off and flat timing on `rampion_z2` (layout of 3635503, second ECO pass of a4e9c24), runs/top-closure; runs/crossbar-hold |
+| top WNS at SS | 0 | +2.9 ps setup at SS (u_control.config_changed to the enable register of slice gate 1), hold +15.3 ps at SS and +5.1 ps at FF; flat timing +2.9 ps setup, +14.4 ps hold at SS and +5.1 ps at FF in func, +15.3 and +5.1 ps hold in shift (sign-off's slack group passes in the whole run, 36 of 36); the top of 9b66bda (flow of f9c7720) misses by 7.8 ps at SS on 8 endpoints, hold +5.3 ps at SS and +5.6 ps at FF; laid out again from placement at 0ef8c34, -16.4 ps at SS after its first ECO pass and -17.1 ps after its second, hold +7.1 ps at SS and +1.8 ps at FF | sign-off and flat timing on `rampion_z2` (layout of 3635503, second ECO pass of a4e9c24), runs/top-closure; runs/crossbar-hold |
 | slice clock tree | within 45 ps inside the slice | insertion 160.1 ps at SS, skew 22.9 ps, clock slew 35.0 ps at TT (sign-off's figures) | slice sign-off, 07aa640 |
 | core_clk sinks | 515 to 560 ps at SS without derate; skew at most 80 ps in a slice and 100 ps over all core_clk sinks with the 5% derate | 528.0 to 555.6 ps late (hub 529.1 to 546.0 ps), 31.3 ps inside each slice (42.6 ps with derate), port registers 7.6 ps from their mean; derated skew over all sinks 95.7 ps at SS and 97.1 ps at FF, with 17.8 ps credited at the shared trunk stage (the routed top of d3b610a, without that stage, read 104.4 ps at SS); the top of 9b66bda (flow of f9c7720) 515.9 to 565.3 ps, derated skew 116.9 ps at SS, each slice 31.3 ps inside | clock table on `rampion_z2`, runs/top-closure; clock table on the top of 9b66bda, runs/crossbar-hold |
 | link_clk insertion | at most 350 ps | 132.2 to 163.3 ps at SS (clock table on `rampion_z2`) | runs/top-closure |
@@ -68,7 +68,7 @@ The project's own scripts on the flow's final netlists and extractions of `rampi
 
 Open against the requirements, each with its figure in `signoff/pending` or here:
 
-* the top of the current RTL (row `top_layout` in `signoff/pending`): its final layout of f9c7720 misses setup at SS by 7.8 ps on the staging merge's head-valid paths, leaves hub_9 and hub_10 late (core_clk to 565.3 ps, derated skew 116.9 ps), has one link_clk register's clock slew at 82.2 ps at TT and ends a scan chain on a synchronizer's first stage, so it is not signed off, and the hand-off set is that of the layout before;
+* the top of the current RTL (row `top_layout` in `signoff/pending`): its final layout of f9c7720 misses setup at SS by 7.8 ps on the staging merge's head-valid paths, leaves hub_9 and hub_10 late (core_clk to 565.3 ps, derated skew 116.9 ps), has one link_clk register's clock slew at 82.2 ps at TT and ends a scan chain on a synchronizer's first stage, so it is not signed off, and the hand-off set is that of the layout before; the layout from placement at 0ef8c34, with the last two mended in the flow, misses setup at SS by 17.1 ps after its second ECO pass on paths from the same register;
 * the slice's size, 16% over its estimate at the least queue depth the requirements accept, which widens the slice to 131.3 um, and the wider trunk strips, which make the L 721.9 x 548.6 um against about 660 x 530 um; the top, 24,424 synthesized cells against 14,000;
 * the locked cell limits of both levels (44,000 and 28,000) are twice the requirements' estimates (22,000 and 14,000), and the locked drop limits (2% at the top, 1% in the slice) are stricter than the requirements' 3% per rail; the figures above are held to the requirements' estimates and to the locked drop limits.
 
