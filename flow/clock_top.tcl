@@ -350,16 +350,28 @@ puts "clock: $moved clock unit registers moved to the gate cluster"
 # placement spreads them over the hub and up both strips, so they hang on one tap per region, each
 # behind a chain of its own laid from the root toward the region; the chains set the regions apart
 # in delay by whole stages and bring every region to the same arrival
+# the early registers (clock_early_registers) form a region of their own, whatever their place, with
+# its own chain and tree, aimed at clock_early_goal
 set regions {}
+set early_sinks {}
 foreach iterm $hub_registers {
+  if {[lsearch -exact [lmap pattern $clock_early_registers {string match $pattern [[$iterm getInst] getName]}] 1] >= 0} {
+    lappend early_sinks $iterm
+    continue
+  }
   lassign [micron_point $iterm] x y
   dict lappend regions [list [expr {int($x / $clock_hub_region)}] [expr {int($y / $clock_hub_region)}]] $iterm
 }
+if {[llength $early_sinks] == 0} {
+  error "clock: no register matches clock_early_registers"
+}
+dict set regions early $early_sinks
 set chains {}
 set region_index 0
 foreach key [lsort -dictionary [dict keys $regions]] {
   set sinks [dict get $regions $key]
-  set tap [new_net clock_hub_tap_$region_index]
+  set kind [expr {$key eq "early" ? "early" : "hub"}]
+  set tap [new_net clock_${kind}_tap_$region_index]
   set xs {}
   set ys {}
   foreach iterm $sinks {
@@ -371,12 +383,12 @@ foreach key [lsort -dictionary [dict keys $regions]] {
   }
   set centre [list [lindex [lsort -real $xs] [expr {[llength $xs] / 2}]] [lindex [lsort -real $ys] [expr {[llength $ys] / 2}]]]
   set across_first [expr {[lindex $centre 1] > $corner_y}]
-  dict set chains hub_$region_index [dict create name clock_hub_delay_$region_index head $root_net tail $tap \
+  dict set chains ${kind}_$region_index [dict create name clock_${kind}_delay_$region_index head $root_net tail $tap \
     delays $clock_hub_delays last $clock_tap_driver from $root_point to $centre across $across_first \
-    sinks $sinks target hub]
+    sinks $sinks target $kind]
   incr region_index
 }
-puts "clock: hub registers in $region_index regions of $clock_hub_region um"
+puts "clock: hub registers in $region_index regions of $clock_hub_region um, [llength $early_sinks] of them early"
 
 # memories
 # a tree would clock the memories apart from the registers, so each memory clock pin gets a chain
@@ -519,7 +531,7 @@ dict for {key chain} $chains {
 # the tree builder leaves every net it is not given, so the root, the chains and the branches stay
 set taps {}
 dict for {key chain} $chains {
-  if {[string match hub_* $key]} {
+  if {[regexp {^(hub|early)_} $key]} {
     lappend taps [[dict get $chain tail] getName]
   }
 }
@@ -534,7 +546,7 @@ clock_tree_synthesis -clk_nets [concat $taps [list [$link_net getName] [$apb_net
 # link_clk net, 74 um from its BUFx12f driver, and read 82.2 ps of clock slew at TT
 set early_taps {}
 dict for {key chain} $chains {
-  if {[string match hub_* $key]} {
+  if {[regexp {^(hub|early)_} $key]} {
     lappend early_taps [dict get $chain tail]
   }
 }
@@ -590,7 +602,7 @@ set_timing_derate -early -net_delay 1.0
 set_timing_derate -late -net_delay 1.0
 lassign $clock_sink_window window_low window_high
 lassign $clock_slice_insertion slice_shortest slice_longest
-set goals [dict create hub [expr {($window_low + $window_high) / 2.0}] \
+set goals [dict create hub [expr {($window_low + $window_high) / 2.0}] early $clock_early_goal \
   slice [expr {($window_low - $slice_shortest + $window_high - $slice_longest) / 2.0}]]
 
 # wire of each leg's branches, by its layer at the rule's width
@@ -720,7 +732,7 @@ proc size_leaf {delay driver sinks target} {
 # which drives them all; the leaves' balancing below then takes it as any other leaf
 set far_leaves 0
 dict for {key chain} $chains {
-  if {![string match hub_* $key]} {
+  if {![regexp {^(hub|early)_} $key]} {
     continue
   }
   foreach net [leaf_nets [dict get $chain tail]] {
@@ -771,7 +783,7 @@ set leaf_index 0
 set leaf_delays 0
 set region_leaves {}
 dict for {key chain} $chains {
-  if {![string match hub_* $key]} {
+  if {![regexp {^(hub|early)_} $key]} {
     continue
   }
   set leaves {}
@@ -882,7 +894,7 @@ proc fine_pass {} {
   set results {}
   dict for {key chain} $chains {
     if {[dict get $chain target] ne "slice"} {
-      dict set results $key [fine_trim $chain [dict get $goals hub]]
+      dict set results $key [fine_trim $chain [dict get $goals [dict get $chain target]]]
     }
   }
   dict for {leg layer} $clock_branch_layers {
@@ -972,7 +984,7 @@ fine_pass
 detailed_placement
 set trunk_cells 0
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(root|hub_delay|bank_drive|memory_delay|trim|branch)} [$inst getName]]} {
+  if {[regexp {^clock_(root|hub_delay|early_delay|bank_drive|memory_delay|trim|branch)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     incr trunk_cells
   }
@@ -1018,7 +1030,7 @@ proc fine_sizes {chain} {
   return [join $names " and "]
 }
 dict for {key chain} $chains {
-  if {[dict get $chain target] eq "hub"} {
+  if {[dict get $chain target] in {hub early}} {
     puts [format "clock:   %-14s min %6.1f mean %6.1f max %6.1f (%d pins, %d stages, %s)" $key {*}[spread [dict get $chain sinks]] \
       [llength [dict get $chain sinks]] [dict get $chain delays] [fine_sizes $chain]]
   }

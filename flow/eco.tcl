@@ -536,7 +536,7 @@ proc min_hold {pins} {
 # the input net of its leaf driver, so that it launches up to a leaf stage earlier. on the routed top
 # of 9b66bda eight done_queue bits missed by 7.8 ps after both passes, every one launched by the
 # same staging head_valid register in another hub, whose own input had 105.8 ps of setup and whose
-# outputs had 25.3 ps of hold to spare; the hubs that held done_queue could not be trimmed to the
+# paths had 29.2 ps of hold to spare; the hubs that held done_queue could not be trimmed to the
 # window's middle without costing those paths. a change stays only where the endpoint gains, setup
 # at the register's inputs keeps min(eco_setup_target, its value before), hold on its outputs keeps
 # the margin at both corners, and, for the driver, the register's early arrival stays no earlier

@@ -62,7 +62,7 @@ proc max_load_slew {inst_name} {
 # chains by name, their cells in order from the root; a slice's chain is its trim and its branch
 set clock_chains {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clock_(hub|memory)_delay_(\d+)_(\d+)$} [$inst getName] -> kind number index]} {
+  if {[regexp {^clock_(hub|memory|early)_delay_(\d+)_(\d+)$} [$inst getName] -> kind number index]} {
     dict lappend clock_chains ${kind}_$number [list $index [$inst getName]]
   } elseif {[regexp {^clock_(trim|branch)_u_slice(\d+)_(\d+)$} [$inst getName] -> kind number index]} {
     dict lappend clock_chains slice_$number [list [expr {($kind eq "branch") * 100 + $index}] [$inst getName]]
@@ -91,7 +91,7 @@ foreach pin [all_registers -clock_pins] {
   set keys {}
   foreach step [$path pins] {
     set instance [$step instance]
-    if {$instance ne "NULL" && [regexp {^clock_(hub|memory)_delay_(\d+)_\d+$} [get_full_name $instance] -> kind number]} {
+    if {$instance ne "NULL" && [regexp {^clock_(hub|memory|early)_delay_(\d+)_\d+$} [get_full_name $instance] -> kind number]} {
       lappend keys ${kind}_$number
     }
   }
@@ -131,7 +131,8 @@ proc nominal_mean {key} {
   expr {[clock_mean [dict get $clock_sinks $key]] / [dict get $clock_factor $key]}
 }
 
-# the hub and the memories aim at the window's middle. the slices' own trees are not the top's to
+# the hub and the memories aim at the window's middle and the early registers at their own goal (the
+# tree stage's settings). the slices' own trees are not the top's to
 # trim, so their clock pins aim at their common mean, which leaves the slices' arrivals where the
 # tree stage put them on the whole and takes out the spread between them
 set slice_pins [dict keys $clock_sinks slice_*]
@@ -141,7 +142,13 @@ foreach key $slice_pins {
   set slice_sum [expr {$slice_sum + [nominal_mean $key]}]
 }
 dict for {key pins} $clock_sinks {
-  dict set clock_goals $key [expr {[string match slice_* $key] ? $slice_sum / [llength $slice_pins] : $clock_goal}]
+  if {[string match slice_* $key]} {
+    dict set clock_goals $key [expr {$slice_sum / [llength $slice_pins]}]
+  } elseif {[string match early_* $key]} {
+    dict set clock_goals $key $clock_early_goal
+  } else {
+    dict set clock_goals $key $clock_goal
+  }
 }
 
 lassign [worst_slacks] setup_start hold_start
