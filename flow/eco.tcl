@@ -533,16 +533,14 @@ proc min_hold {pins} {
 # setup at the launch: where the worst path of a miss still under eco_setup_target, by at most
 # eco_setup_reach, starts at a register, that register takes a faster size or flavour of its own scan
 # flop, and where the miss remains, a clock driver of its own (eco_launch_cell) beside it, fed from
-# the input net of its leaf driver, so that it launches up to a leaf stage earlier. on the routed top
-# of 9b66bda eight done_queue bits missed by 7.8 ps after both passes, every one launched by the
-# same staging head_valid register in another hub, whose own input had 105.8 ps of setup and whose
-# paths had 29.2 ps of hold to spare; the hubs that held done_queue could not be trimmed to the
-# window's middle without costing those paths. a change stays only where the endpoint gains, setup
-# at the register's inputs keeps min(eco_setup_target, its value before), hold on its outputs keeps
-# the margin at both corners, and, for the driver, the register's early arrival stays no earlier
-# than the earliest of its clock before the step, so that neither the window nor the skew grows.
-# the driver's two nets have no extraction in this session (the feed net's new branch counts as no
-# wire), so the extraction after the route measures it, and the next pass can take it out
+# the input net of its leaf driver, so that it launches up to a leaf stage earlier. this serves a
+# register whose own inputs have setup to spare and whose paths have hold to spare, where the capture
+# side cannot be moved without costing other paths. a change stays only where the endpoint gains,
+# setup at the register's inputs keeps min(eco_setup_target, its value before), hold on its outputs
+# keeps the margin at both corners, and, for the driver, the register's early arrival stays no
+# earlier than the earliest of its clock before the step, so that neither the window nor the skew
+# grows. the driver's two nets have no extraction in this session (the feed net's new branch counts
+# as no wire), so the extraction after the route measures it, and the next pass can take it out
 set clock_earliest {}
 foreach pin [all_registers -clock_pins] {
   set arrival [get_property $pin arrival_min_rise]

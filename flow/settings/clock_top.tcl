@@ -56,15 +56,15 @@ set clock_tree_cluster_diameter 25
 # hub registers hang on one tap per square of this size, in um, each with its own chain
 set clock_hub_region 80.0
 # early registers: the stagings' head-valid registers launch the response egress's pick, which pops
-# every staging, writes the done queue and loads the message registers. on the routed top of 9b66bda
-# (flow of 0ef8c34) every setup miss at SS left after both ECO passes, down to -17.1 ps, started at
-# one of them, and the hubs that capture those paths could not be trimmed to the window's middle
-# without taking their slack. the head-valid registers hang on a region of their own, whatever
-# their place, aimed this far below the middle (537.5 ps) and 7.5 ps above the window's floor. on the
-# top of f9c7720 the one that launched the misses had 105.8 ps of setup at its own input and 29.2 ps
-# of hold on the paths it launched, and the earlier clock comes out of both
+# every staging, writes the done queue and loads the message registers through the longest logic of
+# the top, while their own inputs have over 100 ps of setup to spare. they hang on a region of their
+# own, whatever their place, aimed below the window's middle (537.5 ps) so that the pick's paths
+# gain the difference. the goal stays far enough above the window's floor that the region's earliest
+# register, about 8 ps under the region's mean once routed, keeps the derated skew over all core_clk
+# sinks: with the 5% derate and the early side's input capacitance range, an earliest register at
+# 515 ps against a latest at 555 ps reads about 101 ps, against the limit of 100
 set clock_early_registers {u_egress.g_staging*.u_staging.head_valid*}
-set clock_early_goal 522.5
+set clock_early_goal 527.0
 set clock_hub_delays 10
 set clock_memory_delays 18
 # last cell of a hub or memory chain; a memory's clock pin (about 25 fF) or a small region's
