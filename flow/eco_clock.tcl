@@ -186,9 +186,202 @@ dict for {key pins} $clock_sinks {
   }
   lappend clock_report [format "%-10s %5d sinks  %6.1f -> %6.1f ps, goal %.1f" $key [llength $pins] $before $mean $goal]
 }
+# corner balance: the trim above sets each chain's mean at SS alone, and a flavour moves a chain about
+# twice as far at SS as at FF, so a chain that routing left far from its goal and the trim brought
+# back by several flavours stands off at FF: a slice branch made faster arrives late at FF, a memory
+# chain made slower early. the derated skew over all core_clk sinks is judged at both corners, the
+# latest late arrival less the earliest early one less the late less early arrival at the root stage
+# that every sink shares. here the chains that hold those extremes take a flavour at a time, the
+# latest faster and the earliest slower, where that lowers the larger of the two corners' skews (or
+# their sum with the larger unchanged), every sink's late arrival at SS without derate stays in the
+# window, and setup and hold keep the floors of the trim. each chain is represented by its sinks
+# that are latest and earliest at either corner before the step; a slice by its clock pin and the
+# slice's own insertion from it (eco_slice_insertion)
+
+# early and late rising arrival of core_clk at a pin in one scene, with the constraints' derates
+proc scene_arrivals {pin scene} {
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "eco clock: no rising core_clk arrival at [get_full_name $pin] in $scene: $text"
+  }
+  list $early $late
+}
+
+set balance_pins {}
+dict for {key pins} $clock_sinks {
+  if {[string match slice_* $key]} {
+    dict set balance_pins $key $pins
+    continue
+  }
+  set picks {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set ranked [lsort -real -index 1 [lmap pin $pins {list $pin [get_property $pin $property]}]]
+    lappend picks [lindex $ranked 0 0] [lindex $ranked end 0]
+  }
+  dict set balance_pins $key [lsort -unique $picks]
+}
+set balance_root [get_pins clock_root_delay_1/Y]
+set balance_credit {}
+foreach scene {SS FF} {
+  lassign [scene_arrivals $balance_root $scene] early late
+  dict set balance_credit $scene [expr {$late - $early}]
+}
+lassign $clock_slice_insertion slice_shortest slice_longest
+
+# the skews at both corners, the chains that hold their extremes, and whether the window holds
+proc balance_state {} {
+  global balance_pins balance_credit eco_slice_insertion clock_factor window_low window_high \
+    slice_shortest slice_longest
+  set state {window 1}
+  foreach scene {SS FF} {
+    set high ""
+    set low ""
+    dict for {key pins} $balance_pins {
+      set slice [string match slice_* $key]
+      if {$slice} {
+        lassign [dict get $eco_slice_insertion $scene] early_offset late_offset
+      } else {
+        lassign {0.0 0.0} early_offset late_offset
+      }
+      foreach pin $pins {
+        lassign [scene_arrivals $pin $scene] early late
+        set early [expr {$early + $early_offset}]
+        set late [expr {$late + $late_offset}]
+        if {![dict exists $state keys $key ${scene}_late] || $late > [dict get $state keys $key ${scene}_late]} {
+          dict set state keys $key ${scene}_late $late
+        }
+        if {![dict exists $state keys $key ${scene}_early] || $early < [dict get $state keys $key ${scene}_early]} {
+          dict set state keys $key ${scene}_early $early
+        }
+        if {$high eq "" || $late > $high} {
+          lassign [list $late $key] high high_key
+        }
+        if {$low eq "" || $early < $low} {
+          lassign [list $early $key] low low_key
+        }
+        if {$scene eq "SS"} {
+          set nominal [expr {($late - $late_offset) / [dict get $clock_factor $key]}]
+          set nominal_low [expr {$nominal + ($slice ? $slice_shortest : 0.0)}]
+          set nominal_high [expr {$nominal + ($slice ? $slice_longest : 0.0)}]
+          if {$nominal_low < $window_low || $nominal_high > $window_high} {
+            dict set state window 0
+          }
+        }
+      }
+    }
+    dict set state $scene [expr {$high - $low - [dict get $balance_credit $scene]}]
+    dict set state ${scene}_late $high_key
+    dict set state ${scene}_early $low_key
+  }
+  return $state
+}
+
+# a trial is taken where it lowers the larger skew, or the sum with the larger unchanged, or, where
+# several chains share an extreme, where it changes neither and moves the chain it swapped on away
+# from that extreme
+proc balance_better {new old key side} {
+  set new_max [expr {max([dict get $new SS], [dict get $new FF])}]
+  set old_max [expr {max([dict get $old SS], [dict get $old FF])}]
+  set new_sum [expr {[dict get $new SS] + [dict get $new FF]}]
+  set old_sum [expr {[dict get $old SS] + [dict get $old FF]}]
+  if {$new_max < $old_max - 0.05} {
+    return 1
+  }
+  if {$new_max > $old_max + 0.05} {
+    return 0
+  }
+  if {$new_sum < $old_sum - 0.05} {
+    return 1
+  }
+  if {$new_sum > $old_sum + 0.05} {
+    return 0
+  }
+  set change [expr {[dict get $new keys $key $side] - [dict get $old keys $key $side]}]
+  expr {[string match *_late $side] ? $change < -0.3 : $change > 0.3}
+}
+
+set balance [balance_state]
+set balance_report [list [format "before: derated skew %.1f ps at SS (%s late, %s early), %.1f ps at FF (%s late, %s early)" \
+  [dict get $balance SS] [dict get $balance SS_late] [dict get $balance SS_early] \
+  [dict get $balance FF] [dict get $balance FF_late] [dict get $balance FF_early]]]
+set balance_swaps 0
+set balance_direction {}
+while {$balance_swaps < $eco_balance_swaps} {
+  set moves {}
+  foreach scene [expr {[dict get $balance SS] >= [dict get $balance FF] ? {SS FF} : {FF SS}}] {
+    lappend moves [list [dict get $balance ${scene}_late] ${scene}_late 1] \
+      [list [dict get $balance ${scene}_early] ${scene}_early -1]
+  }
+  set taken 0
+  set stops {}
+  foreach move $moves {
+    lassign $move key side direction
+    # a chain moves one way only, so that two extremes cannot pass it back and forth
+    if {[dict exists $balance_direction $key] && [dict get $balance_direction $key] != $direction} {
+      dict set stops "$key $side" "moved the other way before"
+      continue
+    }
+    set reasons {}
+    foreach inst_name [dict get $clock_chains $key] {
+      set master [get_property [get_cells $inst_name] ref_name]
+      set other [flavour_step $master $direction]
+      if {$other eq ""} {
+        dict incr reasons "no flavour"
+        continue
+      }
+      set slew_limit [expr {max($clock_fine_slew, [max_load_slew $inst_name])}]
+      replace_cell [get_cells $inst_name] $other
+      set trial [balance_state]
+      if {![dict get $trial window]} {
+        dict incr reasons window
+      } elseif {![balance_better $trial $balance $key $side]} {
+        dict incr reasons "no gain"
+      } elseif {[max_load_slew $inst_name] > $slew_limit} {
+        dict incr reasons slew
+      } else {
+        lassign [worst_slacks] setup hold
+        if {$setup < $setup_floor} {
+          dict incr reasons setup
+        } elseif {$hold < $hold_floor} {
+          dict incr reasons hold
+        } else {
+          lappend balance_report [format "%s %s to %s: %.1f ps at SS, %.1f ps at FF" $inst_name $master $other \
+            [dict get $trial SS] [dict get $trial FF]]
+          set balance $trial
+          dict set balance_direction $key $direction
+          incr balance_swaps
+          set taken 1
+          break
+        }
+      }
+      replace_cell [get_cells $inst_name] $master
+    }
+    if {$taken} {
+      break
+    }
+    dict set stops "$key $side" [join [lmap {reason count} $reasons {format "%s %d" $reason $count}] {, }]
+  }
+  if {!$taken} {
+    dict for {move reason} $stops {
+      lappend balance_report "stopped: $move ($reason)"
+    }
+    break
+  }
+}
+lappend balance_report [format "after %d swaps: derated skew %.1f ps at SS (%s late, %s early), %.1f ps at FF (%s late, %s early)" \
+  $balance_swaps [dict get $balance SS] [dict get $balance SS_late] [dict get $balance SS_early] \
+  [dict get $balance FF] [dict get $balance FF_late] [dict get $balance FF_early]]
+foreach line $balance_report {
+  puts "eco clock balance: $line"
+}
+
 set handle [open $out/reports/${eco_name}_clock.txt w]
 puts $handle "chain means at SS without derate (a slice's at its clock pin), tolerance $eco_clock_tolerance ps"
 puts $handle [join $clock_report \n]
+puts $handle "corner balance (derated skew over all core_clk sinks)"
+puts $handle [join $balance_report \n]
 close $handle
 puts "eco clock: $swaps flavour swaps on the chains"
 foreach line $clock_report {

@@ -55,6 +55,11 @@ set eco_skew_cell BUFx2_ASAP7_75t_R
 # middle by flavours alone, as long as setup at SS keeps this floor (or its worst before the trim)
 set eco_clock_tolerance 3
 set eco_clock_setup_floor 5
+# corner balance after the trim: at most this many flavour swaps. a slice's sinks lie this far after
+# its clock pin, in ps with the constraints' derates, {shortest early, longest late} at each corner,
+# as the clock table reads the routed slice's own tree
+set eco_balance_swaps 60
+set eco_slice_insertion {SS {119.2 166.3} FF {75.1 105.0}}
 
 # a stage on a path still short of eco_setup_target after the sizing, with an output edge slower
 # than eco_split_slew (ps, at SS) on a net of one load that spans eco_split_span (um, half
