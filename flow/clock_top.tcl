@@ -727,9 +727,11 @@ proc size_leaf {delay driver sinks target} {
 # far leaves
 # the tree builder can leave a net of its lower levels driving registers from where that level
 # stands: on the routed top of 3655fae one such net (clknet_3_7_0_clock_hub_tap_1) ran from a
-# BUFx12f to 12 registers up to 62 um away, and its wire alone slowed the edge to 62.4 ps at TT. a
-# leaf whose farthest register lies beyond the reach gets a buffer of its own among its registers,
-# which drives them all; the leaves' balancing below then takes it as any other leaf
+# BUFx12f to 12 registers up to 62 um away, and its wire alone slowed the edge to 62.4 ps at TT. the
+# registers of a leaf whose farthest register lies beyond the reach are grouped, each group within
+# the reach of its first register, and each group gets a buffer of its own at its centre, which
+# drives it; one buffer among registers spread wider than that (the early registers lie across the
+# egress) still drives long wires. the leaves' balancing below then takes each as any other leaf
 set far_leaves 0
 dict for {key chain} $chains {
   if {![regexp {^(hub|early)_} $key]} {
@@ -740,34 +742,57 @@ dict for {key chain} $chains {
     lassign [micron_point $driver] driver_x driver_y
     set loads {}
     set reach 0
-    set sum_x 0
-    set sum_y 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
       lassign [micron_point $iterm] x y
-      lappend loads $iterm
+      lappend loads [list $iterm $x $y]
       set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
     }
     if {$reach <= $clock_leaf_reach} {
       continue
     }
-    set count [llength $loads]
-    set buffer [new_buffer clkbuf_far_$far_leaves [[[$driver getInst] getMaster] getName] [expr {$sum_x / $count}] \
-      [expr {$sum_y / $count}]]
-    set leaf [new_net clknet_far_$far_leaves]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $leaf
+    set groups {}
+    foreach load [lsort -real -index 1 $loads] {
+      lassign $load iterm x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index 0] seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $clock_leaf_reach} {
+          lset groups $index 1 end+1 $load
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list [list $x $y] [list $load]]
+      }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    puts [format "clock: %s drove %d loads up to %.1f um away, now %s at %.1f %.1f" [$net getName] $count $reach \
-      [$buffer getName] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    incr far_leaves
+    foreach group $groups {
+      set members [lindex $group 1]
+      set count [llength $members]
+      set sum_x 0
+      set sum_y 0
+      foreach load $members {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      set x [expr {$sum_x / $count}]
+      set y [expr {$sum_y / $count}]
+      set buffer [new_buffer clkbuf_far_$far_leaves [[[$driver getInst] getMaster] getName] $x $y]
+      set leaf [new_net clknet_far_$far_leaves]
+      foreach load $members {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      puts [format "clock: %s drove %d loads up to %.1f um away, %d of them now on %s at %.1f %.1f" [$net getName] \
+        [llength $loads] $reach $count [$buffer getName] $x $y]
+      incr far_leaves
+    }
   }
 }
 puts "clock: $far_leaves far leaves"
