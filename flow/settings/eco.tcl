@@ -39,8 +39,10 @@ set eco_strip_layers {M2 M3 M4}
 # 10 to 15 fF of wire; their x2 sizes alone took it to +37.9 ps. on the routed top of 9b66bda two
 # copies of the free-slot minimum into the slices (slice_free_min) read -50.5 and -40.8 ps after the
 # clock trim, each at the end of a repeater chain whose weakest stages drove long wires; a probe with
-# no limit mended both by three resizes (+10.7 and +15.3 ps), so misses up to 60 ps are taken
-set eco_setup_reach 60
+# no limit mended both by three resizes (+10.7 and +15.3 ps). a routed top with the early registers'
+# chain read another copy, slice_age_max[26], at -69.2 ps, on the same kind of path as
+# slice_age_max[29] (-42.9 ps, mended by three resizes), so misses up to 80 ps are taken
+set eco_setup_reach 80
 set eco_setup_target 5
 set eco_setup_rounds 3
 
