@@ -1,7 +1,7 @@
 Rampion-SRA integration
 =======================
 
-The chip sees Rampion-SRA as one hard block, ``rampion``, an L-shaped layout that contains the eight hardened set slices (``rampion_slice``, instances ``u_slice0`` to ``u_slice7``), the eight 256x64 buffer banks and the five 64x64 register files. Each slice contains two 256x128 line-state banks. The block takes three clocks and three asynchronous resets, and every port is registered next to its pin. Its ports, messages, registers and reset behaviour are given in the Rampion-SRA interface manual, and its floorplan, clocking and budgets in the Rampion-SRA plan. The figures below come from sign-off's whole run on the routed top ``rampion_z2`` (``signoff run signoff/rampion.toml --record -j 12``, SIGNOFF PASS) and the project's own checks on the same layout, as recorded in the run record Top with the new grid (Second ECO pass). The build from a clean checkout gave the same layout and the same figures (run record Build from a clean checkout). That layout is of the RTL before the crossbar's ordering hold was limited to the snoop's own line (the interface manual, Order and crossings). The top of the current RTL has no closed layout: its last final layout missed setup at the slow corner by 7.8 ps, its clock table missed the plan's window and skew, and sign-off's whole run on it was not a pass (run record Top laid out again for the crossbar's line hold, Final stage and sign-off); a layout from placement with the current flow missed setup by 17.1 ps after both ECO passes, on the response egress's merge (same record, Laid out again from placement), so no hand-off set of the current checkout comes from a signed-off layout, and a set written from ``rampion_z2`` does not hold the current crossbar.
+The chip sees Rampion-SRA as one hard block, ``rampion``, an L-shaped layout that contains the eight hardened set slices (``rampion_slice``, instances ``u_slice0`` to ``u_slice7``), the eight 256x64 buffer banks and the five 64x64 register files. Each slice contains two 256x128 line-state banks. The block takes three clocks and three asynchronous resets, and every port is registered next to its pin. Its ports, messages, registers and reset behaviour are given in the Rampion-SRA interface manual, and its floorplan, clocking and budgets in the Rampion-SRA plan. The figures below come from sign-off's whole run on the routed top of 893758d (``signoff run signoff/rampion.toml --record -j 12``, not recorded) and the project's own checks on the same layout, as recorded in the run record Top laid out again for the crossbar's line hold (Split far leaves and the corner balance). That layout holds the crossbar's ordering hold as the interface manual gives it (Order and crossings). It is not signed off: that run passed 28 groups and failed levels, since the slice's GDS had been streamed again and no run of the slice had judged those bytes, and record, since a run that records compares no figure. The power below is therefore that of the last signed-off top, ``rampion_z2``, in which each slice counts with its own run.
 
 Hand-off set
 ------------
@@ -57,15 +57,15 @@ Power
 
 The block has one supply, VDD, and one ground, VSS. Both are pins on M9, in vertical straps 1.6 um wide, one VDD and one VSS strap in every 5.4 um with 0.4 um between them, which gives 133 pin shapes for VDD and 134 for VSS. M8 carries the same straps horizontally beneath them. Each slice takes its supply from the top's M6 and M7 straps onto its 25 VDD and 25 VSS pin shapes on M5.
 
-Power is 248.6 mW at TT (0.7 V) in func mode, on the testbench's workload run (3,980.77 ns). Of it, 226.2 mW is macro power, in which each slice counts with the 20.53 mW of its own sign-off run. The SRAMs count only with what their Liberty and sign-off's per-macro figures give (2 mW for each 256x64 bank and 1 mW for each 64x64 file), so the power and the drop below are estimates.
+Power on ``rampion_z2`` was 248.6 mW at TT (0.7 V) in func mode, on the testbench's workload run (3,980.77 ns). Of it, 226.2 mW is macro power, in which each slice counts with the 20.53 mW of its own sign-off run. The SRAMs count only with what their Liberty and sign-off's per-macro figures give (2 mW for each 256x64 bank and 1 mW for each 64x64 file), so the power and the drop below are estimates.
 
 Static drop was analysed with ideal supplies held on every M9 pin shape at the top, and on every M5 pin shape in the slice. The two levels' drops add, so the worst case of each rail is at most the sum of both levels. The requirements hold each rail to 3%, and the plan (Budgets) shares that out as 2.0% to the top and 1.0% to the slice.
 
 ======= ========================================== ============= ============ ==============
 rail    top (worst point)                          slice         sum          limit
 ======= ========================================== ============= ============ ==============
-VDD     1.40%, 9.81 mV at clock_trim_u_slice4_1    0.16%         1.56%        3%
-VSS     1.56%, 10.9 mV at clock_trim_u_slice5_0    0.19%         1.75%        3%
+VDD     1.53%, 10.7 mV near (149.8, 122.0) um      0.16%         1.69%        3%
+VSS     1.56%, 10.9 mV at clock_hub_delay_3_0      0.19%         1.75%        3%
 ======= ========================================== ============= ============ ==============
 
 These figures start at the M9 pins. The drop of the chip's grid ahead of them is not part of them, and a chip grid that feeds only some of the straps adds drop inside the block that these figures do not show.
@@ -73,18 +73,18 @@ These figures start at the M9 pins. The drop of the chip's grid ahead of them is
 Clocks
 ------
 
-Each clock is created on its own port, and the regional slice and buffer clocks are derived inside the block from core_clk. The insertion delays below are the late arrivals at the sinks without derate, from the clock table on ``rampion_z2``.
+Each clock is created on its own port, and the regional slice and buffer clocks are derived inside the block from core_clk. The insertion delays below are the late arrivals at the sinks without derate, from the clock table on the top of 893758d.
 
 =========== ============ =============== ======================= =============== ======================
 clock       period (ps)  SS sinks (ps)   SS port registers,      FF sinks (ps)   FF port registers,
                                          mean (ps)                               mean (ps)
 =========== ============ =============== ======================= =============== ======================
-core_clk    888.8        528.0 to 555.6  536.6                   300.4 to 360.5  311.1
-link_clk    1000         132.2 to 163.3  140.2                   72.5 to 94.0    79.3
-apb_clk     10000        66.4 to 68.4    67.7                    38.6 to 40.5    40.0
+core_clk    888.8        519.8 to 545.8  537.4                   301.8 to 354.5  315.6
+link_clk    1000         136.5 to 170.2  144.5                   76.3 to 99.1    82.7
+apb_clk     10000        61.4 to 63.9    63.2                    34.7 to 37.4    36.7
 =========== ============ =============== ======================= =============== ======================
 
-With the 5% derate the latest core_clk arrival at SS is 583.3 ps, inside the limit of 595 ps, and the skew over all 38,143 core_clk sinks is 95.7 ps at SS and 97.1 ps at FF, inside 100 ps. The chip's tree must treat each clock pin as a sink that already carries this insertion, and balance the block's port registers (the mean above) against the registers of the device cache, the host link controller and the APB master that exchange data with them.
+With the 5% derate the latest core_clk arrival at SS is 573.1 ps, inside the limit of 595 ps, and the skew over all 38,143 core_clk sinks is 91.6 ps at SS and 90.0 ps at FF, inside 100 ps. The chip's tree must treat each clock pin as a sink that already carries this insertion, and balance the block's port registers (the mean above) against the registers of the device cache, the host link controller and the APB master that exchange data with them.
 
 The three clocks are asynchronous to one another (the plan, Clocks). The SDC has no clock groups. Paths between core_clk and link_clk, and between core_clk and apb_clk, end on synchronizers or on registers qualified by one, and are bounded by set_max_delay -ignore_clock_latency 888.8 ps with hold cut. The chip needs no phase relation between the clocks, but must keep those bounds in any timing of its own through the block's netlist. The block assumes a setup uncertainty of 27 ps on core_clk and 30 ps on link_clk and apb_clk, and a hold uncertainty of 8 ps on all three. Jitter at the clock pins beyond these figures is not covered.
 
@@ -104,17 +104,19 @@ scan_in, scan_out [33]                       link_clk   4000 in shift, false in 
 scan_in, scan_out [34]                       apb_clk    4000 in shift, false in func 0
 ============================================ ========== ============================ =================
 
-The other ports keep the same budgets in both modes. The delays are set with the sign-off command's at_mean_arrival procedure, so they count from the mean clock arrival at the block's port registers and not from the clock pin. For the chip, the budget is the time between the clock edge at those registers (536.6 ps after the core_clk pin at SS) and the data at the pin, so any skew between the neighbour's registers and the block's port registers comes out of the neighbour's share. Because every minimum delay is 0, data from the neighbour must not change before that same edge. Every input, clocks included, is assumed driven by a BUFx4_ASAP7_75t_R, and every output drives 10 fF. A weaker driver or a larger load needs the block timed again with the chip's own values.
+The other ports keep the same budgets in both modes. The delays are set with the sign-off command's at_mean_arrival procedure, so they count from the mean clock arrival at the block's port registers and not from the clock pin. For the chip, the budget is the time between the clock edge at those registers (537.4 ps after the core_clk pin at SS, the clock table's mean) and the data at the pin, so any skew between the neighbour's registers and the block's port registers comes out of the neighbour's share. Because every minimum delay is 0, data from the neighbour must not change before that same edge. Every input, clocks included, is assumed driven by a BUFx4_ASAP7_75t_R, and every output drives 10 fF. A weaker driver or a larger load needs the block timed again with the chip's own values.
 
 Test
 ----
 
-The block has 35 scan chains of mux-D flops, each within one clock domain. Chains 0 to 31 are the slices' own chains, four in each slice (slice i, chain j is chain 4i+j), and chains 32, 33 and 34 are the top's core_clk, link_clk and apb_clk chains. The chain ports are scan_in[34:0] and scan_out[34:0] on the left edge of the hub. In the shift mode all three clocks run at 100 MHz, and scan_en and test_mode are both 1. The shift SDC holds both at 1 by case analysis, which opens every regional gate through its test enable and holds the synchronized resets inactive. The func SDC holds both at 0, and the chip must hold them low in functional operation. The scan flush on the final netlists of ``rampion_z2`` passes through all 35 chains in 5,165 shift cycles at 10 ns, the longest chain plus 256 (the Rampion-SRA gate-level simulation, Scan flush).
+The block has 35 scan chains of mux-D flops, each within one clock domain. Chains 0 to 31 are the slices' own chains, four in each slice (slice i, chain j is chain 4i+j), and chains 32, 33 and 34 are the top's core_clk, link_clk and apb_clk chains. The chain ports are scan_in[34:0] and scan_out[34:0] on the left edge of the hub. In the shift mode all three clocks run at 100 MHz, and scan_en and test_mode are both 1. The shift SDC holds both at 1 by case analysis, which opens every regional gate through its test enable and holds the synchronized resets inactive. The func SDC holds both at 0, and the chip must hold them low in functional operation. The scan flush on the final netlists of the top of 893758d passes through all 35 chains in 5,165 shift cycles at 10 ns, the longest chain plus 256 (the Rampion-SRA gate-level simulation, Scan flush).
 
 The timing models are written in func mode, in which the scan ports are false paths, so they carry no scan port timing and no shift timing. The shift mode can be timed on rampion.v and rampion.spef, with rampion_slice.v and rampion_slice.spef linked and rampion_shift.sdc read.
 
 Sign-off figures
 ----------------
+
+The table gives sign-off's figures on ``rampion_z2``, the last signed-off top. On the top of 893758d sign-off's slack group reads +5.1 ps setup at SS and +4.2 ps hold at FF (36 of 36 items), and its clocks, routing, lvs and drc groups pass; its other figures were not read into this table.
 
 ============================ ===================================================================
 item                         figure on ``rampion_z2``
@@ -133,7 +135,7 @@ Known limits
 ------------
 
 * The abstract's SIZE is the outline's bounding box (721.872 x 548.64 um), as LEF requires, while its obstructions are drawn as the L. write_abstract_lef with -bloat_occupied_layers obstructs every layer over the whole box, the notch included, so the views step draws each obstruction again as the outline's polygon, and the hand-off check refuses an abstract whose obstructions reach outside the outline. A chip tool that reads SIZE alone as the block's extent will still keep the notch free.
-* The regional gates' clock pins, on the net of the shared trunk stage, read 54.1 to 78.9 ps of clock slew at TT on the flow's extraction, and four of them (slice gates 0, 1, 4 and 5) are over the 60 ps to which sign-off holds registers. Neither sign-off nor the SDC checks these pins. The cause is the resistance of that routed net, and the fix needs the top laid out again from its clock tree stage (the run record Top with the new grid, Gate clock slew).
-* Setup at SS has 2.9 ps of margin, on the path from u_control.config_changed to the enable register of slice gate 1. The path lies inside the hub, so the chip cannot change it, but core_clk jitter beyond the 27 ps of setup uncertainty would take this margin first.
+* The regional gates' clock pins, on the net of the shared trunk stage, read 54.1 to 78.9 ps of clock slew at TT on the flow's extraction of ``rampion_z2`` (not measured again on the current layout, whose tree stage builds the trunk the same way), and four of them (slice gates 0, 1, 4 and 5) are over the 60 ps to which sign-off holds registers. Neither sign-off nor the SDC checks these pins. The cause is the resistance of that routed net (the run record Top with the new grid, Gate clock slew).
+* Setup at SS has 5.1 ps of margin and hold at FF 4.2 ps. core_clk jitter beyond the 27 ps of setup uncertainty and the 8 ps of hold uncertainty would take these margins first.
 * The SRAM timing views are typical only. The kit's fakeram_256x64 and fakeram_256x128 views are read unchanged at every corner, and fakeregfile_64x64 has only the project's own typical view, so all three take a 10% early and late derate, and the timing through them is an estimate.
 * The slice's timing views carry one arc per output, written from late paths. The top's SDC gives them an early derate of 0.82, which lies under the routed slice's lowest early share (0.824 at SS, 0.856 at FF). A chip that times the top with the slice's views must keep that derate, which rampion_func.sdc and rampion_shift.sdc carry, and flat timing with the slices' netlists needs none.

@@ -210,7 +210,9 @@ As built, the root buffer drives one delay stage and a second buffer of its size
 
 The limit is 595 ps. Every core_clk sink, macros included, is to arrive within 515 to 560 ps at SS without derate, within 45 ps of each other inside one slice, and within 30 ps of the mean at registers on port paths. With the 5% derate the latest arrival is then 1.05 x 560 = 588 ps and the skew 588 - 0.95 x 515 = 99 ps, inside the limits of 595 and 100 ps. That budget leaves out the kit's capacitance ranges: early analysis takes each input pin's lower capacitance, and a register's early arrival lies about 6% under its late one with no derate, so where two sinks share only the root the derated skew comes to about 588 - 0.95 x 0.94 x 515 = 128 ps less the little credited at the root. The window alone therefore does not hold the derated skew over all core_clk sinks under 100 ps; the late arrivals of every region must lie within about 27 ps of each other for that (runs/top-closure). link_clk enters beside the link pins and has a local tree of about 150 ps against its limit of 350 ps. apb_clk has no insertion limit.
 
-The chains are trimmed in whole delay stages of about 21 ps and then below a stage by size. The last delay buffer and the driver of each chain take the pair of sizes that brings its sinks nearest the goal, which is the middle of the window for the hub and the memories and 394 ps for the slice pins (the window less the slice's own insertion of 132 to 155 ps). Every branch keeps the same cells and wire, and only the sizes of its last trim buffer and its first hop driver differ, which takes up the long leg's heavier M6 wire. Inside a hub region, a leaf that the tree builder leaves more than 5 ps ahead of the region's latest leaf gets a delay buffer of its own, because the builder joins its last level to the leaves with wires of very different length.
+The chains are trimmed in whole delay stages of about 21 ps and then below a stage by size. The last delay buffer and the driver of each chain take the pair of sizes that brings its sinks nearest the goal. The goal is the middle of the window (537.5 ps) for the hub's regions and the memories, and 394 ps for the slice pins (the window less the slice's own insertion of 132 to 155 ps). The eight staging head-valid registers are the one exception: they launch the egress's pick, the top's longest logic, which pops every staging, writes the done queue and loads the message registers, while their own inputs have over 100 ps to spare. They hang on a region, chain and tree of their own wherever they stand, aimed at 527 ps, 10.5 ps under the middle, so that the pick's paths gain that much; the goal stays about 12 ps above the window's floor, since the region's earliest register lies below its mean once routed and sets the earliest early arrival of the derated skew. Every branch keeps the same cells and wire, and only the sizes of its last trim buffer and its first hop driver differ, which takes up the long leg's heavier M6 wire. Inside a hub region, a leaf that the tree builder leaves more than 5 ps ahead of the region's latest leaf gets a delay buffer of its own, because the builder joins its last level to the leaves with wires of very different length. A leaf whose registers lie further than 40 um from its driver is split into groups within that reach, each with a buffer of its own among its registers, since one driver's long wires slow the clock edge past the 60 ps that registers are held to at TT.
+
+After routing, the ECO stage trims each chain again by flavours alone, which keep every cell's footprint and pins, to bring each chain's mean back to its goal at SS. A flavour moves a chain about twice as far at SS as at FF, so a chain that routing moved far from its goal and the trim brought back stands off at FF. The stage therefore ends the trim with a corner balance: it reads the latest and earliest sinks of every chain at both corners and takes one flavour at a time on the chains that hold the derated skew's extremes, where the larger of the two corners' skews falls and the window still holds.
 
 Regional gates
 ~~~~~~~~~~~~~~

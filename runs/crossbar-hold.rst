@@ -227,3 +227,77 @@ What is left
 ~~~~~~~~~~~~
 
 The miss is not in the clock trim or the sizing alone: after two passes, the paths from one register into the done queue, the stagings' tails and the message registers still take about 17 ps more than a cycle at SS, and each hub that captures them trades its place in the window for their slack. Not yet tried: placing the egress's staging heads, arbiter and done queue closer together (a region or a placement weight for ``u_egress``), which shortens the pick's fan-out wires; an earlier clock for the stagings' head-valid registers in the tree stage, where the window's floor (515 ps) leaves about 20 ps below the hub's goal and the tree's extraction after routing would time it; and a launch step that judges a driver of its own after its nets are extracted, or that takes every launcher of a miss rather than the worst path's alone (in the first pass, the driver at ``g_staging[1]`` moved nothing because another head valid then launched the endpoint's worst path).
+
+Early registers on a chain of their own
+---------------------------------------
+
+c8fe4cc hangs the eight staging head-valid registers on a region, delay chain and tree of their own, aimed at 522.5 ps at SS without derate, 15 ps under the window's middle, so that the pick's paths gain that much. The build folder was empty again, so both levels were built anew at that commit.
+
+The slice's route took 2,827 s (16 rounds, no violation). Sign-off's whole run on it (not recorded) says SIGNOFF PASS with 28 checks, its record group 20 of 20 equal to the recorded run.
+
+============== ======== ============== ============== ============= =============================================
+top stage      time (s) setup WNS (ps) setup TNS (ps) hold WNS (ps) notes
+============== ======== ============== ============== ============= =============================================
+placement      914      +3.9           0.0            -7.9          as before at this stage
+tree           975      -0.9           -2.0           +4.6          early registers 516.9 to 528.4 ps at SS; two of
+                                                                    their leaves had a driver placed among 4
+                                                                    registers each, up to 106.3 and 79.8 um away
+global route   3,907    -0.6           -0.6                         no overflow, 851,187 um
+detailed route 3,283                                                no violation after 14 rounds
+extraction     59       -52.9                         -10.5         hold +7.3 ps at SS; 1 pin over 310 ps
+first ECO      2,369    -8.1                          +5.0          85 chain swaps (the early chain from 571.4 to
+                                                                    523.4 ps), 1 slew buffer, 24 resizes for 14
+                                                                    endpoints, 2 hold cells; 27 cells changed, 69
+                                                                    nets routed again with no violation
+second ECO     1,933    +5.8                          +5.0          3 chain swaps, 7 resizes, 16 nets routed again
+                                                                    with no violation; hold +10.4 ps at SS, no pin
+                                                                    over 310 ps
+============== ======== ============== ============== ============= =============================================
+
+The first pass's worst endpoint after its reroute was the enable register of slice gate 1 (from ``u_control.config_changed``), no longer a head-valid path. The final stage (140 s) and the GDS ran on the second pass's database.
+
+The clock table on sign-off's netlists and extractions of this layout misses the derated skew over all core_clk sinks at both corners: 101.5 ps at SS, between an early-chain register at 515.4 ps late (463.4 ps early with derate) and a hub_9 register at 555.1 ps (582.8 ps with derate), and 103.8 ps at FF, between slice 5 (381.1 ps late) and the buffer banks (268.8 ps early). Every other target passes: core_clk 515.4 to 555.1 ps at SS without derate, each slice 31.3 ps inside (42.6 ps with derate), port registers 17.0 ps from their mean, link_clk at most 169.1 ps.
+
+Two causes were read on the routed database in a scratch session. The early chain's registers spread 8 ps under its mean once routed, so a goal of 522.5 ps put the earliest of them at the window's floor. And the ECO's chain trim sets each chain's mean at SS alone, by flavours, which move a chain about twice as far at SS as at FF (a BUFx2 from LVT to RVT: +7.6 ps at SS, +2.0 ps at FF): routing had taken slices 4 and 5 to 414.6 and 416.9 ps at their pins against a goal of 391.5 ps, and slices 2 and 3 to 371.0 and 372.3 ps, and the trim brought them back with SLVT and RVT cells, after which slices 4 and 5 arrived 24 ps after slice 3 at FF. The buffer banks, brought back by RVT, were the earliest sinks at FF.
+
+Sign-off's whole run on this layout (``signoff run signoff/rampion.toml -j 6``, build folder ``rampion_c8``, not recorded) says SIGNOFF FAIL: 28 groups pass, clocks fails and record is open. Clocks (20 of 22): four early registers read up to 98.7 ps of clock slew at TT against 60 in both modes (``u_egress.g_staging[4].u_staging.head_valid`` the worst), the four on one far leaf's driver, whose registers lie up to 106.3 um apart across the egress. Record (19 of 21): 24,922 synthesized cells and 781,070 um of wire against the recorded 24,424 and 850,904 um, both rows of the pending list. Slack passes (36 of 36; setup +5.8 ps at SS, hold +5.0 ps at FF), and so do lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, macros, placement, grid, routing, power (249.0 mW), ir, drc (803 of 4,015 windows), lvs, corners, parasitics, electrical, sdc, constrained, exceptions, levels and goals.
+
+
+Split far leaves and the corner balance
+---------------------------------------
+
+The top was laid out again from its placement (unchanged, so the placement of c8fe4cc stands) with the early goal at 527.0 ps (ad19853), the corner balance at the end of the ECO's chain trim (8e75c03), the far leaves split into groups within the leaf reach (b74aeb1) and the ECO's setup reach at 80 ps (893758d). The slice is that of the run above. A first try of the tree and global route at ad19853, before b74aeb1, was stopped once the sign-off run above showed the far leaf's clock slew; a first start of the ECO stage at 893758d stopped at once on a comment line that had lost its ``#`` (24.8 s), and was started again with it mended.
+
+============== ======== ============== ============== ============= =============================================
+top stage      time (s) setup WNS (ps) setup TNS (ps) hold WNS (ps) notes
+============== ======== ============== ============== ============= =============================================
+tree           1,253    -0.9           -1.9           +4.6          early registers 523.1 to 532.6 ps at SS; the
+                                                                    early region's two far leaves became five
+                                                                    buffers (1 to 3 registers each), hub_10's one
+                                                                    two (5 and 13)
+global route   3,145    -48.3          -11,926.1      -3.1          no overflow; every early register 584.1 to
+                                                                    589.7 ps at SS on the routed estimate, its
+                                                                    chain about 60 ps slower than at the tree
+detailed route 2,863                                                no violation after 8 rounds (``15107 2802 2249
+                                                                    116 13 7 7 0``)
+extraction     44       -69.6                         -1.7          hold +7.8 ps at SS; 2 pins over 310 ps
+first ECO      2,859    -14.7                         -6.4          87 chain swaps (the early chain from 588.0 to
+                                                                    536.0 ps, its last flavour), then 14 balance
+                                                                    swaps: derated skew 107.3 to 94.4 ps at SS and
+                                                                    98.3 to 94.5 ps at FF; 1 slew buffer, 158
+                                                                    resizes (``slice_age_max[26]`` from -69.2 to
+                                                                    +17.2 ps), faster flops at two head-valid
+                                                                    registers; 161 cells changed, 440 nets routed
+                                                                    again with no violation; hold -7.5 ps at SS
+second ECO     2,280    +5.1                          +4.2          63 chain swaps, 7 balance swaps (91.6 ps at SS,
+                                                                    90.0 ps at FF), 19 resizes, 13 hold cells; 31
+                                                                    cells changed, 81 nets routed again with no
+                                                                    violation; hold +12.1 ps at SS, no pin over 310
+final          149      +5.1           0.0            +4.2          200,280 cells, 5.1% SLVT over the top's cells
+============== ======== ============== ============== ============= =============================================
+
+The balance stopped in the first pass where slice 5 would leave the window (its earliest sink at SS under 515 ps) and where no slower flavour was left on the memory chain that held the earliest arrival at FF, and in the second where every further swap on the chains at the extremes either took no ps off the larger skew or left the window. The balance's own figures, read with report_arrival on the ECO session's extraction, equal the clock table's on sign-off's extraction of the final layout (91.6 and 90.0 ps, below).
+
+Sign-off's whole run on this layout (``signoff run signoff/rampion.toml --record -j 12``, build folder ``rampion``) says SIGNOFF FAIL, so its figures were not kept in ``runs/signoff.csv``. 28 groups pass: slack (36 of 36; setup +5.1 ps at SS, hold +4.2 ps at FF), clocks (22 of 22), ir (VDD 1.53%, VSS 1.56%), drc (803 of 4,015 windows), lvs, routing, gatesim, mutants, bench, coverage and the rest. Two fail. Levels: no run of the slice had judged its GDS, because the top's GDS stage had streamed the slice's GDS again from the same database (the GDS rule goes by dates, and the checkout had been laid anew), and the power group, without that run, counted the slices as nothing (84.8 mW). Record: a run with ``--record`` compares no figure, so the pending rows for synthesized cells and wire length (now 782,292 um) had nothing under them. The slice's whole run on the GDS as it stands, then the top's with ``--record``, was not run in this session.
+
+The project's own scripts on sign-off's netlists and extractions of this layout all pass: flat timing (func at SS +5.8 ps setup and +10.2 ps hold, at FF +4.2 ps hold; shift passes at both corners), the clock table at SS (core_clk 519.8 to 545.8 ps without derate, each slice 31.3 ps inside, port registers 11.0 ps from their mean, link_clk at most 170.2 ps, derated skew 91.6 ps with 17.2 ps credited, latest arrival 573.1 ps) and at FF (derated skew 90.0 ps, latest arrival 372.2 ps), the SLVT share (12.1% over the top and its slices, top 8.6%, 73.2% of the L), the view share, the scan flush (35 chains, 5,165 shift cycles), the four-state run (1,812 samples, none unknown) and both bad-input runs. ``make top-views handoff`` wrote the hand-off set from it and its check passed (20 files). The picture is ``runs/top-final.png`` (cell pins, M6 and M7).

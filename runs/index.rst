@@ -523,6 +523,30 @@ Each row is one run of the flow. Slack is in ps at SS with 5% OCV, scan flops an
      - 0
      - 152,539
      - `crossbar-hold`_
+   * - top-early-chain
+     - top
+     - c8fe4cc (the staging head-valid registers on a chain of their own at 522.5 ps), from an empty ``build/``
+     - both ECO passes (no violation after each reroute), final, GDS, sign-off's whole run (not recorded; fails clocks on four early registers' clock slew at TT, record open); the clock table misses the derated skew, 101.5 ps at SS and 103.8 ps at FF
+     - 24,922 synthesized
+     - +5.8
+     -
+     - +5.0
+     - 0
+     - 0
+     - 152,539
+     - `crossbar-hold`_
+   * - top-corner-balance
+     - top
+     - 893758d (early goal 527.0 ps, split far leaves, ECO corner balance, setup reach 80 ps), from the placement of c8fe4cc
+     - both ECO passes (no violation after each reroute), final, GDS, hand-off set; sign-off's whole run (not recorded) passes 28 groups and fails levels (the slice's GDS streamed again) and record; every own script passes, derated skew 91.6 ps at SS and 90.0 ps at FF
+     - 24,922 synthesized
+     - +5.1
+     - 0.0
+     - +4.2
+     - 0
+     - 0
+     - 152,539
+     - `crossbar-hold`_
 
 .. _slice-size: slice-size.rst
 .. _slice-timing: slice-timing.rst
